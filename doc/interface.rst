@@ -526,7 +526,7 @@ In functional operation ``scan_mode`` and ``scan_en`` are 0.
 With ``scan_mode`` at 1, the reset synchronizers pass ``rst_n`` and ``rst_reg_n`` straight through, and ``clk`` and ``clk_reg`` are driven in phase by the tester at up to 100 MHz.
 ``scan_en`` shifts the chains and opens every clock gate.
 Chains 2k and 2k+1 run through slice k, and chains 16 and 17 through the top.
-Scan flops have no reset, and synchronizer flops are not in any chain.
+Scan flops have no asynchronous reset, and synchronizer flops are not in any chain.
 
 Slice ports
 -----------

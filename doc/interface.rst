@@ -456,7 +456,7 @@ First-error record and counters
 ``ERR_FIRST`` and ``ERR_TAGS`` are loaded at the first edge at which either retry channel requests while ``ERR_FIRST`` is not valid.
 They take the check results of the requests made at that edge.
 The WB, SA and IX fields and the execute tag are those of the execute retry (zeros without one), and the ST mask and the store tag those of the store retry (zeros without one).
-They then hold until ``ERR_FIRST`` is written.
+They then hold until ``ERR_FIRST`` is written, which clears both.
 Each counter adds one for each retry request of its kind and stops at 0xFFFF.
 A write that clears a record or counter at the same edge as a new event wins, and that event is not recorded or counted.
 

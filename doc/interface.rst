@@ -27,7 +27,7 @@ The residue of a byte ``b`` is ``b mod 3``, coded as 0, 1 or 2.
 Code 3 is never generated, and every check treats a stored or forwarded code 3 as an error.
 Where a residue takes part in arithmetic below, code 3 counts as 0.
 
-The register file has ``ENTRIES`` entries (``vrf_pkg::ENTRIES``, 64 in this build), numbered 0 to ``ENTRIES-1``.
+The register file has ``ENTRIES`` entries (``vrf_pkg::ENTRIES``, 80 in this build), numbered 0 to ``ENTRIES-1``.
 Register fields are 7 bits wide.
 A read of an address at or above ``ENTRIES`` returns data 0 with residues 0, and a write to such an address is dropped.
 Register data is not reset.

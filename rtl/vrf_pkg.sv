@@ -1,7 +1,7 @@
 package vrf_pkg;
 
   // register file size, set from the first synthesis
-  localparam int ENTRIES = 64;
+  localparam int ENTRIES = 80;
 
   localparam int SLICES = 8;
   localparam int ADDR_W = 7;

@@ -55,8 +55,7 @@
   "flow": {
     "config": "Makefile",
     "sdc": [
-      "constraints/vrf_slice.func.sdc",
-      "constraints/vrf_slice.shift.sdc"
+      "constraints/vrf_slice.func.sdc"
     ]
   },
   "goal": {

@@ -68,8 +68,7 @@
   "flow": {
     "config": "Makefile",
     "sdc": [
-      "constraints/vrf_top.func.sdc",
-      "constraints/vrf_top.shift.sdc"
+      "constraints/vrf_top.func.sdc"
     ]
   },
   "goal": {

@@ -28,3 +28,14 @@ reason = "scan flops are swapped in after the floorplan and stitched after the f
 scheme = "reset"
 from = ["rst_n", "rst_reg_n"]
 reason = "outside reset pins, asserted asynchronously and released through two-flop synchronizers"
+
+# scan pins carry no functional data; a budget keeps them timed in func
+[[timing.port]]
+name = "scan_in*"
+modes = ["func"]
+input_ns = [0.0, 0.417]
+
+[[timing.port]]
+name = "scan_out*"
+modes = ["func"]
+output_ns = [0.0, 0.417]

@@ -1,0 +1,72 @@
+source /opt/signoff/sdc.tcl
+
+# clocks
+create_clock -name clk -period 833.3 [get_ports clk]
+create_clock -name clk_reg -period 10000 [get_ports clk_reg]
+set_clock_uncertainty -setup 25 [get_clocks {clk clk_reg}]
+set_clock_uncertainty -hold 8 [get_clocks {clk clk_reg}]
+
+# on-chip variation
+set_timing_derate -early -cell_delay 0.95
+set_timing_derate -early -net_delay 0.95
+set_timing_derate -late -cell_delay 1.05
+set_timing_derate -late -net_delay 1.05
+
+# scan is held off in functional operation
+set_case_analysis 0 [get_ports scan_mode]
+set_case_analysis 0 [get_ports scan_en]
+
+# drivers and loads
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_R [get_ports {rst_n op_bus* ld_* rst_reg_n reg_req reg_we reg_addr* reg_wdata* scan_en scan_mode scan_in*}]
+set_load 4 [all_outputs]
+
+# The timing views are written with TIMING_VIEWS set, so that the model does
+# not count a clock driver into every arc.
+if {![info exists ::env(TIMING_VIEWS)]} {
+  set_driving_cell -lib_cell BUFx4_ASAP7_75t_R [get_ports {clk clk_reg}]
+}
+
+set core_edge [at_mean_arrival clk]
+set port_edge [at_mean_arrival clk_reg]
+
+# operations and loads, west edge
+set_input_delay {*}$core_edge -max 333 [get_ports op_bus*]
+set_input_delay {*}$core_edge -min 0 [get_ports op_bus*]
+set_input_delay {*}$core_edge -max 417 [get_ports ld_*]
+set_input_delay {*}$core_edge -min 0 [get_ports ld_*]
+
+# stores and retries, east edge
+set_output_delay {*}$core_edge -max 375 [get_ports st_*]
+set_output_delay {*}$core_edge -min 0 [get_ports st_*]
+set_output_delay {*}$core_edge -max 458 [get_ports retry_*]
+set_output_delay {*}$core_edge -min 0 [get_ports retry_*]
+
+# register port, south edge
+set_input_delay {*}$port_edge -max 4000 [get_ports {reg_req reg_we reg_addr* reg_wdata*}]
+set_input_delay {*}$port_edge -min 0 [get_ports {reg_req reg_we reg_addr* reg_wdata*}]
+set_output_delay {*}$port_edge -max 4000 [get_ports {reg_ack reg_rdata*}]
+set_output_delay {*}$port_edge -min 0 [get_ports {reg_ack reg_rdata*}]
+
+# scan chains
+# The chain pins carry no data in functional operation. Half the cycle keeps
+# their paths short without reserving anything for them.
+set_input_delay {*}$core_edge -max 417 [get_ports scan_in*]
+set_input_delay {*}$core_edge -min 0 [get_ports scan_in*]
+set_output_delay {*}$core_edge -max 417 [get_ports scan_out*]
+set_output_delay {*}$core_edge -min 0 [get_ports scan_out*]
+
+# register port crossings
+# clk and clk_reg are asynchronous. Every crossing enters a two-flop
+# synchronizer (request, acknowledge) or is a word held stable while the
+# synchronized handshake qualifies it, so each is bounded to one core clock
+# period instead of being cut, and has no hold check.
+set_max_delay -ignore_clock_latency 833.3 -from [get_clocks clk_reg] -to [get_clocks clk]
+set_max_delay -ignore_clock_latency 833.3 -from [get_clocks clk] -to [get_clocks clk_reg]
+set_false_path -hold -from [get_clocks clk_reg] -to [get_clocks clk]
+set_false_path -hold -from [get_clocks clk] -to [get_clocks clk_reg]
+
+# asynchronous resets
+# rst_n and rst_reg_n clear their reset synchronizers at once and are released
+# through them, so they are bounded to one core clock period with no hold check.
+set_max_delay -ignore_clock_latency 833.3 -from [get_ports {rst_n rst_reg_n}]
+set_false_path -hold -from [get_ports {rst_n rst_reg_n}]

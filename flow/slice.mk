@@ -1,0 +1,164 @@
+SLICE_DIR := build/vrf_slice
+SLICE_SYNTH_DIR := $(SLICE_DIR)/synth
+SLICE_SDC := constraints/vrf_slice.func.sdc
+SLICE_SHIFT_SDC := constraints/vrf_slice.shift.sdc
+SLICE_NETLIST := $(SLICE_SYNTH_DIR)/vrf_slice.v
+
+# synthesis reads the kit's clock gate in place of the behavioural wrapper
+SLICE_SYNTH_RTL := $(patsubst rtl/vrf_clock_gate.sv,flow/cells/vrf_clock_gate.sv,$(SLICE_RTL))
+
+# cells that no layout step may add
+SLICE_DONT_USE := $(KIT_DONT_USE) DFFHQx4* DFFLQ* DHL* DLL*
+
+# floorplan
+SLICE_CORE_UTIL := 0.52
+SLICE_CORE_GROWTH := 1.06
+# staggered taps 25 um apart in each row keep every cell inside the kit's 30 um
+SLICE_TAP_DISTANCE := 25
+
+# power grid: width, spacing, pitch and offset of each strap pair
+# A hand estimate puts the drop from the M6 pins to the rails near 0.1% at
+# these pitches, against the slice's share of 0.4%. The IR run of the routed
+# slice sets them.
+SLICE_PDN_M5 := 0.12 0.072 5.4 0.3
+SLICE_PDN_M6 := 0.288 0.096 5.4 0.513
+
+# pins
+SLICE_PIN_LAYER := M5
+SLICE_PIN_DEPTH := 0.3
+
+# scan
+SLICE_SCAN_EXCLUDE := *sync*
+SLICE_SCAN_COLUMN := 4.0
+
+# placement
+SLICE_PLACE_DENSITY := 0.62
+SLICE_SIGNAL_LAYERS := M2-M6
+SLICE_CLOCK_LAYERS := M4-M6
+
+SLICE_ENV = DESIGN=vrf_slice FLOW_DIR=flow/slice OUT_DIR=$(SLICE_DIR) \
+  LIBS="$(SS_LIBS)" TECH_LEF="$(TECH_LEF)" CELL_LEFS="$(CELL_LEFS)" RC_TCL=$(RC_TCL) \
+  MAKE_TRACKS=$(PLATFORM_DIR)/openRoad/make_tracks.tcl SDC=$(SLICE_SDC) NETLIST=$(SLICE_NETLIST) \
+  DONT_USE="$(SLICE_DONT_USE)"
+
+STAMP := flow/stamp.sh
+SLICE_SETUP := flow/slice/setup.tcl
+
+.PHONY: synth-slice floorplan-slice place-slice equiv-slice early-slice picture-slice lint-slice check-faults-slice
+
+lint-slice:
+	verilator --lint-only -Wall -Wno-UNUSEDPARAM --top-module vrf_slice $(SLICE_RTL)
+
+# synthesis
+$(SLICE_DIR)/synth.stamp: FORCE
+	@$(STAMP) $@ $(SLICE_SYNTH_RTL) $(SLICE_SDC) $(SYNTH_SCRIPT) "$(SS_LIBS)" "$(CELL_LEFS)" "$(SYNTH_DONT_USE)"
+
+$(SLICE_NETLIST): $(SLICE_DIR)/synth.stamp
+	rm -rf $(SLICE_SYNTH_DIR) && mkdir -p $(SLICE_SYNTH_DIR)
+	env SYNTH_LIBS="$(SS_LIBS)" SYNTH_LEFS="$(TECH_LEF) $(CELL_LEFS)" SYNTH_DONT_USE="$(SYNTH_DONT_USE)" \
+	  SYNTH_BLACKBOXES="" SYNTH_RTL="$(SLICE_SYNTH_RTL)" SYNTH_SDC=$(SLICE_SDC) \
+	  $(SYNTH) $(SYNTH_SCRIPT) vrf_slice $(SLICE_SYNTH_DIR) > $(SLICE_SYNTH_DIR)/synth.log 2>&1 \
+	  || { tail -20 $(SLICE_SYNTH_DIR)/synth.log; exit 1; }
+	cat $(SLICE_SYNTH_DIR)/summary.txt
+
+synth-slice: $(SLICE_NETLIST)
+
+# floorplan, power grid, pins and scan flops
+$(SLICE_DIR)/2_1_floorplan.stamp: $(SLICE_NETLIST) FORCE
+	@$(STAMP) $@ $(SLICE_NETLIST) $(SLICE_SDC) $(SLICE_SETUP) flow/slice/floorplan.tcl "$(SLICE_DONT_USE)" \
+	  $(SLICE_CORE_UTIL) $(SLICE_CORE_GROWTH) $(SLICE_TAP_DISTANCE)
+
+$(SLICE_DIR)/2_2_pdn.stamp: $(SLICE_DIR)/2_1_floorplan.odb FORCE
+	@$(STAMP) $@ $< $(SLICE_SETUP) flow/slice/pdn.tcl "$(SLICE_PDN_M5)" "$(SLICE_PDN_M6)"
+
+$(SLICE_DIR)/2_3_pins.stamp: $(SLICE_DIR)/2_2_pdn.odb FORCE
+	@$(STAMP) $@ $< $(SLICE_SETUP) flow/slice/pins.tcl $(SLICE_PIN_LAYER) $(SLICE_PIN_DEPTH)
+
+$(SLICE_DIR)/2_4_scan.stamp: $(SLICE_DIR)/2_3_pins.odb FORCE
+	@$(STAMP) $@ $< $(SLICE_SETUP) flow/slice/scan.tcl "$(SLICE_SCAN_EXCLUDE)"
+
+$(SLICE_DIR)/3_place.stamp: $(SLICE_DIR)/2_4_scan.odb FORCE
+	@$(STAMP) $@ $< $(SLICE_SDC) $(SLICE_SHIFT_SDC) $(SLICE_SETUP) flow/slice/place.tcl flow/slice/stitch.tcl flow/slice/constraints.tcl \
+	  $(SLICE_SCAN_COLUMN) $(SLICE_PLACE_DENSITY) $(SLICE_SIGNAL_LAYERS) $(SLICE_CLOCK_LAYERS)
+
+$(SLICE_DIR)/2_1_floorplan.odb: $(SLICE_DIR)/2_1_floorplan.stamp
+	rm -f $@
+	env $(SLICE_ENV) CORE_UTIL=$(SLICE_CORE_UTIL) CORE_GROWTH=$(SLICE_CORE_GROWTH) TAP_DISTANCE=$(SLICE_TAP_DISTANCE) \
+	  $(PNR) $(PNR_FLAGS) flow/slice/floorplan.tcl > $(SLICE_DIR)/2_1_floorplan.log 2>&1 \
+	  || { tail -20 $(SLICE_DIR)/2_1_floorplan.log; exit 1; }
+	cat $(SLICE_DIR)/floorplan.txt
+
+$(SLICE_DIR)/2_2_pdn.odb: $(SLICE_DIR)/2_2_pdn.stamp
+	rm -f $@
+	env $(SLICE_ENV) IN_DB=$(SLICE_DIR)/2_1_floorplan.odb PDN_M5="$(SLICE_PDN_M5)" PDN_M6="$(SLICE_PDN_M6)" \
+	  $(PNR) $(PNR_FLAGS) flow/slice/pdn.tcl > $(SLICE_DIR)/2_2_pdn.log 2>&1 \
+	  || { tail -20 $(SLICE_DIR)/2_2_pdn.log; exit 1; }
+
+$(SLICE_DIR)/2_3_pins.odb: $(SLICE_DIR)/2_3_pins.stamp
+	rm -f $@
+	env $(SLICE_ENV) IN_DB=$(SLICE_DIR)/2_2_pdn.odb PIN_LAYER=$(SLICE_PIN_LAYER) PIN_DEPTH=$(SLICE_PIN_DEPTH) \
+	  $(PNR) $(PNR_FLAGS) flow/slice/pins.tcl > $(SLICE_DIR)/2_3_pins.log 2>&1 \
+	  || { tail -20 $(SLICE_DIR)/2_3_pins.log; exit 1; }
+
+$(SLICE_DIR)/2_4_scan.odb: $(SLICE_DIR)/2_4_scan.stamp
+	rm -f $@
+	env $(SLICE_ENV) IN_DB=$(SLICE_DIR)/2_3_pins.odb SCAN_EXCLUDE="$(SLICE_SCAN_EXCLUDE)" \
+	  $(PNR) $(PNR_FLAGS) flow/slice/scan.tcl > $(SLICE_DIR)/2_4_scan.log 2>&1 \
+	  || { tail -20 $(SLICE_DIR)/2_4_scan.log; exit 1; }
+
+floorplan-slice: $(SLICE_DIR)/2_4_scan.odb
+
+# placement
+$(SLICE_DIR)/3_place.odb: $(SLICE_DIR)/3_place.stamp
+	rm -f $@
+	env $(SLICE_ENV) IN_DB=$(SLICE_DIR)/2_4_scan.odb SCAN_COLUMN=$(SLICE_SCAN_COLUMN) \
+	  PLACE_DENSITY=$(SLICE_PLACE_DENSITY) SIGNAL_LAYERS=$(SLICE_SIGNAL_LAYERS) CLOCK_LAYERS=$(SLICE_CLOCK_LAYERS) \
+	  $(PNR) $(PNR_FLAGS) flow/slice/place.tcl > $(SLICE_DIR)/3_place.log 2>&1 \
+	  || { tail -20 $(SLICE_DIR)/3_place.log; exit 1; }
+	env $(SLICE_ENV) IN_DB=$(SLICE_DIR)/3_place.odb SDC=$(SLICE_SHIFT_SDC) \
+	  $(PNR) $(PNR_FLAGS) flow/slice/constraints.tcl > $(SLICE_DIR)/3_place.shift.log 2>&1 \
+	  || { rm -f $@; tail -20 $(SLICE_DIR)/3_place.shift.log; exit 1; }
+	cat $(SLICE_DIR)/3_place.summary
+
+place-slice: $(SLICE_DIR)/3_place.odb
+
+# checks on the placed slice
+equiv-slice: $(SLICE_DIR)/3_place.odb
+	$(EQUIVALENCE) vrf_slice $(SLICE_DIR)/equiv $(SLICE_DIR)/3_place.v $(SLICE_SYNTH_DIR)/stages \
+	  "$(SS_LIBS)" "$(SLICE_RTL)" clk "TAPCELL_ASAP7_75t_R"
+
+early-slice: $(SLICE_DIR)/3_place.odb
+	signoff run signoff/vrf_slice.toml --early $(SLICE_DIR)/3_place.def
+
+picture-slice: $(SLICE_DIR)/3_place.png
+
+$(SLICE_DIR)/3_place.png: $(SLICE_DIR)/3_place.odb
+	env QT_QPA_PLATFORM=offscreen TECH_LEF="$(TECH_LEF)" CELL_LEFS="$(CELL_LEFS)" DEF=$(SLICE_DIR)/3_place.def IMAGE=$@ \
+	  $(DRAW) $(DRAW_FLAGS) flow/picture.tcl > $(SLICE_DIR)/picture.log 2>&1 \
+	  || { tail -20 $(SLICE_DIR)/picture.log; exit 1; }
+
+# Each of the flow's checks is run once on a faulty input and must stop the
+# run with its own message.
+SLICE_FAULTS := $(SLICE_DIR)/faults
+
+check-faults-slice: $(SLICE_DIR)/3_place.odb
+	rm -rf $(SLICE_FAULTS) && mkdir -p $(SLICE_FAULTS)
+	! $(MAKE) --no-print-directory SLICE_DIR=$(SLICE_FAULTS)/unconstrained SLICE_SDC=tests/cases/vrf_slice.unconstrained.sdc \
+	  $(SLICE_FAULTS)/unconstrained/2_1_floorplan.odb > $(SLICE_FAULTS)/unconstrained.log 2>&1
+	grep "check_setup found unconstrained" $(SLICE_FAULTS)/unconstrained/2_1_floorplan.log
+	! $(MAKE) --no-print-directory SLICE_DIR=$(SLICE_FAULTS)/unmatched SLICE_SDC=tests/cases/vrf_slice.unmatched.sdc \
+	  $(SLICE_FAULTS)/unmatched/2_1_floorplan.odb > $(SLICE_FAULTS)/unmatched.log 2>&1
+	grep "$(MSG_UNMATCHED)" $(SLICE_FAULTS)/unmatched/2_1_floorplan.log
+	! env $(SLICE_ENV) IN_DB=$(SLICE_DIR)/3_place.odb OUT_DIR=$(SLICE_FAULTS) \
+	  $(PNR) $(PNR_FLAGS) tests/cases/overlap_placement.tcl > $(SLICE_FAULTS)/overlap.log 2>&1
+	grep "$(MSG_PLACEMENT)" $(SLICE_FAULTS)/overlap.log
+	! env $(SLICE_ENV) IN_DB=$(SLICE_DIR)/3_place.odb OUT_DIR=$(SLICE_FAULTS) \
+	  $(PNR) $(PNR_FLAGS) tests/cases/open_supply.tcl > $(SLICE_FAULTS)/open_supply.log 2>&1
+	grep "supply pins are not connected" $(SLICE_FAULTS)/open_supply.log
+	! env $(SLICE_ENV) IN_DB=$(SLICE_DIR)/3_place.odb OUT_DIR=$(SLICE_FAULTS) \
+	  $(PNR) $(PNR_FLAGS) tests/cases/open_supply_grid.tcl > $(SLICE_FAULTS)/open_supply_grid.log 2>&1
+	grep "$(MSG_GRID)" $(SLICE_FAULTS)/open_supply_grid.log
+	sed '0,/^\( *\)AND2x2_ASAP7_75t_R /s//\1OR2x2_ASAP7_75t_R /' $(SLICE_DIR)/3_place.v > $(SLICE_FAULTS)/gate_swapped.v
+	! $(EQUIVALENCE) vrf_slice $(SLICE_FAULTS)/equiv $(SLICE_FAULTS)/gate_swapped.v $(SLICE_SYNTH_DIR)/stages \
+	  "$(SS_LIBS)" "$(SLICE_RTL)" clk "TAPCELL_ASAP7_75t_R" > $(SLICE_FAULTS)/gate_swapped.log 2>&1
+	grep "$(MSG_NOT_EQUAL)" $(SLICE_FAULTS)/gate_swapped.log

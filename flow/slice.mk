@@ -44,7 +44,7 @@ SLICE_ENV = DESIGN=vrf_slice FLOW_DIR=flow/slice OUT_DIR=$(SLICE_DIR) \
 STAMP := flow/stamp.sh
 SLICE_SETUP := flow/slice/setup.tcl
 
-.PHONY: synth-slice floorplan-slice place-slice equiv-slice early-slice picture-slice lint-slice check-faults-slice
+.PHONY: synth-slice floorplan-slice place-slice equiv-slice early-slice picture-slice lint-slice check-faults-slice views-slice
 
 lint-slice:
 	verilator --lint-only -Wall -Wno-UNUSEDPARAM --top-module vrf_slice $(SLICE_RTL)
@@ -162,3 +162,48 @@ check-faults-slice: $(SLICE_DIR)/3_place.odb
 	! $(EQUIVALENCE) vrf_slice $(SLICE_FAULTS)/equiv $(SLICE_FAULTS)/gate_swapped.v $(SLICE_SYNTH_DIR)/stages \
 	  "$(SS_LIBS)" "$(SLICE_RTL)" clk "TAPCELL_ASAP7_75t_R" > $(SLICE_FAULTS)/gate_swapped.log 2>&1
 	grep "$(MSG_NOT_EQUAL)" $(SLICE_FAULTS)/gate_swapped.log
+
+# floorplan and scan targets of the placed slice
+SLICE_CHECK_ENV = TECH_LEF="$(TECH_LEF)" CELL_LEFS="$(CELL_LEFS)" LEVEL=slice SIGNAL_LAYERS=$(SLICE_SIGNAL_LAYERS)
+
+check-floorplan-slice: $(SLICE_DIR)/3_place.odb
+	env $(SLICE_CHECK_ENV) DEF=$(SLICE_DIR)/3_place.def $(DRAW) $(DRAW_FLAGS) flow/check_floorplan.tcl \
+	  > $(SLICE_DIR)/check_floorplan.log 2>&1 || { grep -E "^(PASS|FAIL)|passed" $(SLICE_DIR)/check_floorplan.log; exit 1; }
+	grep -E "^(PASS|FAIL)|passed" $(SLICE_DIR)/check_floorplan.log
+
+# the same check must fail on a slice whose clock pin was moved off the spine edge
+check-floorplan-fault-slice: $(SLICE_DIR)/3_place.odb
+	mkdir -p $(SLICE_FAULTS)
+	env $(SLICE_CHECK_ENV) DEF=$(SLICE_DIR)/3_place.def OUT_DEF=$(SLICE_FAULTS)/pin_moved.def \
+	  $(DRAW) $(DRAW_FLAGS) tests/cases/floorplan_pin_moved.tcl > $(SLICE_FAULTS)/pin_moved.log 2>&1
+	! env $(SLICE_CHECK_ENV) DEF=$(SLICE_FAULTS)/pin_moved.def $(DRAW) $(DRAW_FLAGS) flow/check_floorplan.tcl \
+	  > $(SLICE_FAULTS)/check_pin_moved.log 2>&1
+	grep "FAIL pin_sides" $(SLICE_FAULTS)/check_pin_moved.log
+
+# views for the top
+# Each Liberty view is written in a session with only its own corner loaded,
+# because with several loaded every view takes the slow clock to output.
+SLICE_VIEWS := $(SLICE_DIR)/views
+SLICE_VIEWS_FROM := 3_place
+SLICE_VIEWS_TREE := 0
+SLICE_VIEWS_PARASITICS := placement
+SLICE_VIEWS_ENV = $(SLICE_ENV) IN_DB=$(SLICE_DIR)/$(SLICE_VIEWS_FROM).odb VIEWS_DIR=$(SLICE_VIEWS) TIMING_VIEWS=1 \
+  CLOCK_TREE=$(SLICE_VIEWS_TREE) PARASITICS=$(SLICE_VIEWS_PARASITICS) RCX_RULES=$(PLATFORM_DIR)/rcx_patterns.rules
+
+$(SLICE_VIEWS)/views.stamp: $(SLICE_DIR)/$(SLICE_VIEWS_FROM).odb FORCE
+	@$(STAMP) $@ $< $(SLICE_SDC) $(SLICE_SETUP) flow/slice/views.tcl $(SLICE_VIEWS_TREE) $(SLICE_VIEWS_PARASITICS)
+
+$(SLICE_VIEWS)/READY: $(SLICE_VIEWS)/views.stamp
+	rm -f $@ $(SLICE_VIEWS)/vrf_slice.lef $(SLICE_VIEWS)/vrf_slice_*.lib
+	env $(SLICE_VIEWS_ENV) LIBS="$(SS_LIBS)" CORNER=ss WRITE_LEF=1 \
+	  $(PNR) $(PNR_FLAGS) flow/slice/views.tcl > $(SLICE_VIEWS)/views_ss.log 2>&1 \
+	  || { tail -20 $(SLICE_VIEWS)/views_ss.log; exit 1; }
+	env $(SLICE_VIEWS_ENV) LIBS="$(TT_LIBS)" CORNER=tt \
+	  $(PNR) $(PNR_FLAGS) flow/slice/views.tcl > $(SLICE_VIEWS)/views_tt.log 2>&1 \
+	  || { tail -20 $(SLICE_VIEWS)/views_tt.log; exit 1; }
+	env $(SLICE_VIEWS_ENV) LIBS="$(FF_LIBS)" CORNER=ff \
+	  $(PNR) $(PNR_FLAGS) flow/slice/views.tcl > $(SLICE_VIEWS)/views_ff.log 2>&1 \
+	  || { tail -20 $(SLICE_VIEWS)/views_ff.log; exit 1; }
+	echo "$$(date -u '+%Y-%m-%d %H:%M UTC') vrf_slice LEF and SS, TT and FF Liberty written from $(SLICE_VIEWS_FROM)" > $@
+
+views-slice: $(SLICE_VIEWS)/READY

@@ -1,7 +1,6 @@
 TOP_DIR := build/vrf_top
-TOP_SYNTH_DIR := $(TOP_DIR)/synth
 TOP_SDC ?= constraints/vrf_top.func.sdc
-TOP_NETLIST ?= $(TOP_SYNTH_DIR)/vrf_top.v
+TOP_NETLIST ?= $(TOP_DIR)/synth/vrf_top.v
 
 # the slice as a hard block
 TOP_SLICE_LEF ?= $(SLICE_DIR)/views/vrf_slice.lef
@@ -52,7 +51,7 @@ TOP_ENV = DESIGN=vrf_top FLOW_DIR=flow/top OUT_DIR=$(TOP_DIR) \
 
 TOP_SETUP := flow/top/setup.tcl
 
-.PHONY: floorplan-top place-top picture-top ir-top
+.PHONY: floorplan-top place-top picture-top ir-top check-floorplan-top
 
 # floorplan, power grid and pins
 $(TOP_DIR)/2_1_floorplan.stamp: $(TOP_NETLIST) FORCE
@@ -128,3 +127,12 @@ $(TOP_DIR)/3_place.png: $(TOP_DIR)/3_place.odb
 	  DEF=$(TOP_DIR)/3_place.def IMAGE=$@ \
 	  $(DRAW) $(DRAW_FLAGS) flow/top/image.tcl > $(TOP_DIR)/picture.log 2>&1 \
 	  || { tail -20 $(TOP_DIR)/picture.log; exit 1; }
+
+# floorplan targets of the placed top
+TOP_CHECK_ENV = TECH_LEF="$(TECH_LEF)" CELL_LEFS="$(CELL_LEFS)" MACRO_LEFS="$(TOP_SLICE_LEF)" LEVEL=top \
+  SIGNAL_LAYERS=$(TOP_SIGNAL_LAYERS) BUMP_PITCH=$(TOP_BUMP_PITCH) KEEPOUT=$(TOP_KEEPOUT)
+
+check-floorplan-top: $(TOP_DIR)/3_place.odb
+	env $(TOP_CHECK_ENV) DEF=$(TOP_DIR)/3_place.def $(DRAW) $(DRAW_FLAGS) flow/check_floorplan.tcl \
+	  > $(TOP_DIR)/check_floorplan.log 2>&1 || { grep -E "^(PASS|FAIL)|passed" $(TOP_DIR)/check_floorplan.log; exit 1; }
+	grep -E "^(PASS|FAIL)|passed" $(TOP_DIR)/check_floorplan.log

@@ -80,5 +80,5 @@ Not checked
 -----------
 
 The stand-in top netlist has a different select structure from the design's crossbar, so the choice rests on the trend and not on the figures.
-It was checked again on the synthesized top netlist in the first placement record (with the stand-in slice views).
+The comparison was not repeated on the synthesized top netlist, whose first placement with port columns only is in the first placement record.
 No detailed routing was run.

@@ -48,11 +48,13 @@ set_output_delay {*}$port_edge -max 4000 [get_ports {reg_ack reg_rdata*}]
 set_output_delay {*}$port_edge -min 0 [get_ports {reg_ack reg_rdata*}]
 
 # scan chains
-# The chain pins carry no data in functional operation. Half the cycle keeps
-# their paths short without reserving anything for them.
-set_input_delay {*}$core_edge -max 417 [get_ports scan_in*]
+# The chain pins carry no data in functional operation, and the tester reads
+# them only in shift, where the 4.0 ns budget holds. A 100 ps budget keeps
+# their functional paths timed and leaves the cycle to the wire from the
+# slices to the south edge.
+set_input_delay {*}$core_edge -max 100 [get_ports scan_in*]
 set_input_delay {*}$core_edge -min 0 [get_ports scan_in*]
-set_output_delay {*}$core_edge -max 417 [get_ports scan_out*]
+set_output_delay {*}$core_edge -max 100 [get_ports scan_out*]
 set_output_delay {*}$core_edge -min 0 [get_ports scan_out*]
 
 # register port crossings

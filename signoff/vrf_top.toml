@@ -29,13 +29,13 @@ scheme = "reset"
 from = ["rst_n", "rst_reg_n"]
 reason = "outside reset pins, asserted asynchronously and released through two-flop synchronizers"
 
-# scan pins carry no functional data; a budget keeps them timed in func
+# scan pins carry no data in func; a short budget keeps them timed there
 [[timing.port]]
 name = "scan_in*"
 modes = ["func"]
-input_ns = [0.0, 0.417]
+input_ns = [0.0, 0.1]
 
 [[timing.port]]
 name = "scan_out*"
 modes = ["func"]
-output_ns = [0.0, 0.417]
+output_ns = [0.0, 0.1]

@@ -25,9 +25,33 @@ stage = "layout"
 reason = "scan flops are swapped in after the floorplan and stitched after the first global placement"
 
 [[crossing]]
+scheme = "other"
+modes = ["shift"]
+from = ["rst_n", "rst_reg_n", "scan_en"]
+reason = "in shift the reset synchronizers pass the pins straight through and the tester drives clk and clk_reg in phase, so resets and scan_en are held by the tester"
+
+[[crossing]]
 scheme = "reset"
+modes = ["func"]
 from = ["rst_n", "rst_reg_n"]
 reason = "outside reset pins, asserted asynchronously and released through two-flop synchronizers"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_regport.acknowledge", "u_regport.port_request"]
+gated_by = ["u_regport.port_rst", "u_regport.handshake_rst"]
+reason = "the register port request and acknowledge levels of the four-phase handshake, each cleared by its own domain's synchronized reset"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_regport.access_addr", "u_regport.access_wdata", "u_regport.access_we"]
+reason = "transfer fields held from the edge that samples the request until the request falls, and read in clk only behind the synchronized request"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_regport.read_hold"]
+to = ["u_regport.reg_rdata"]
+reason = "read data held from the access until the next access, and loaded in clk_reg at the edge where the synchronized acknowledge rises"
 
 # scan pins carry no data in func; a short budget keeps them timed there
 [[timing.port]]

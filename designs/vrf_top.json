@@ -56,7 +56,17 @@
     "inc": [],
     "data": [],
     "plusargs": [
-      "+test=workload +seed=1"
+      "+test=directed +seed=1",
+      "+test=workload +seed=1",
+      "+test=inject +seed=1",
+      "+test=saturate +seed=1",
+      "+test=regport +seed=3",
+      "+test=r1_reset_core +seed=4",
+      "+test=r4_reset_transfer +seed=5",
+      "+test=reset_reg +seed=6",
+      "+test=reset_both +seed=7 +verilator+rand+reset+2 +verilator+seed+7",
+      "+test=random +seed=11",
+      "+test=random +seed=12"
     ]
   },
   "spec": "doc/interface.rst",

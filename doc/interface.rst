@@ -30,6 +30,7 @@ Where a residue takes part in arithmetic below, code 3 counts as 0.
 The register file has ``ENTRIES`` entries (``vrf_pkg::ENTRIES``, 80 in this build), numbered 0 to ``ENTRIES-1``.
 Register fields are 7 bits wide.
 A read of an address at or above ``ENTRIES`` returns data 0 with residues 0, and a write to such an address is dropped.
+An execute whose ``vd`` is at or above ``ENTRIES`` is still checked and can still request a retry.
 Register data is not reset.
 
 Top ports

@@ -8,7 +8,7 @@ TOP_RTL := $(SLICE_RTL) rtl/vrf_sync2.sv rtl/vrf_reset_sync.sv rtl/vrf_reset_dis
   rtl/vrf_xbar.sv rtl/vrf_store_path.sv rtl/vrf_collector.sv rtl/vrf_regbank.sv rtl/vrf_regport.sv \
   rtl/vrf_top.sv
 
-.PHONY: all synth-top FORCE
+.PHONY: all synth-top ci FORCE
 all: place-slice
 
 FORCE:
@@ -36,3 +36,7 @@ $(TOP_SYNTH_DIR)/vrf_top.v: build/vrf_top/synth.stamp
 synth-top: $(TOP_SYNTH_DIR)/vrf_top.v
 
 -include flow/top.mk
+
+# continuous integration, the README's test command
+ci:
+	tests/ci.sh

@@ -25,8 +25,8 @@ step() {
   fi
 }
 
-step function-top signoff run signoff/vrf_top.toml --only lock,design,bench,mutants -j 8 --out "$out/vrf_top.function"
-step function-slice signoff run signoff/vrf_slice.toml --only lock,design,bench,mutants -j 8 --out "$out/vrf_slice.function"
+step function-top signoff run signoff/vrf_top.toml --only lock,design,bench,coverage,mutants -j 8 --out "$out/vrf_top.function"
+step function-slice signoff run signoff/vrf_slice.toml --only lock,design,bench,coverage,mutants -j 8 --out "$out/vrf_slice.function"
 step place-slice make place-slice
 step flow-faults-slice make check-faults-slice
 step equiv-slice make equiv-slice

@@ -53,5 +53,8 @@ export THREADS SDC_DIR EQCHECK_WALL
 # messages that the fault checks of the flow look for
 MSG_UNMATCHED := STA-0366
 MSG_PLACEMENT := DPL-
+MSG_FAST_ARCS := STA-1122
+MSG_MODEL_PINS := STA-3792
+MSG_SCENES := STA-1556
 MSG_GRID := PSM-
 MSG_NOT_EQUAL := not proved

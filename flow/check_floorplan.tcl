@@ -181,6 +181,146 @@ proc check_chains {expected sync_pattern} {
     "[llength $bad] synchronizer flops in a chain, [llength $sync_scan] made scan flops [lrange [concat $bad $sync_scan] 0 4]"
 }
 
+# clock port behind a clock pin, through clock gates and repeaters
+proc clock_source {iterm} {
+  set net [$iterm getNet]
+  for {set depth 0} {$depth < 64 && $net ne "NULL"} {incr depth} {
+    if {[llength [$net getBTerms]] > 0} {
+      return [[lindex [$net getBTerms] 0] getName]
+    }
+    set next "NULL"
+    foreach driver [$net getITerms] {
+      if {![$driver isOutputSignal]} continue
+      set inst [$driver getInst]
+      set cell [[$inst getMaster] getName]
+      if {[string match ICG* $cell]} {
+        set next [[$inst findITerm CLK] getNet]
+      } elseif {[regexp {^(BUF|INV|CKINV|HB)} $cell]} {
+        set next [[$inst findITerm A] getNet]
+      }
+    }
+    set net $next
+  }
+  return ""
+}
+
+# Chain elements reached from a net through repeaters: scan inputs, lockup
+# latch inputs and scan output ports. A chain must reach exactly one.
+proc chain_loads {net depth} {
+  set found {}
+  foreach bterm [$net getBTerms] {
+    if {[string match scan_out* [$bterm getName]]} {
+      lappend found [list port $bterm]
+    }
+  }
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    set inst [$iterm getInst]
+    set cell [[$inst getMaster] getName]
+    set pin [[$iterm getMTerm] getName]
+    if {$pin eq "SI"} {
+      lappend found [list flop $inst]
+    } elseif {[regexp {^(DLL|DHL)} $cell] && $pin eq "D"} {
+      lappend found [list latch $inst]
+    } elseif {[regexp {^(BUF|INV|HB)} $cell] && $depth < 8} {
+      foreach out [$inst getITerms] {
+        if {[$out isOutputSignal] && [$out getNet] ne "NULL"} {
+          lappend found {*}[chain_loads [$out getNet] [expr {$depth + 1}]]
+        }
+      }
+    }
+  }
+  return $found
+}
+
+proc output_net {inst} {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+      return [$iterm getNet]
+    }
+  }
+  return "NULL"
+}
+
+# The top's chains are traced from scan_in to their own scan_out, counting
+# flops, clock changes and the lockup latches between them.
+proc check_top_chains {chains sync_pattern} {
+  set lengths {}
+  set faults {}
+  set sync_in_chain {}
+  set crossings {}
+  set stitched 0
+  foreach chain $chains {
+    set net [[$::block findBTerm "scan_in\[$chain\]"] getNet]
+    set length 0
+    set clock ""
+    set latch ""
+    set end ""
+    while {$net ne "NULL" && $length < 100000} {
+      set loads [chain_loads $net 0]
+      if {[llength $loads] != 1} {
+        lappend faults "chain $chain forks or ends after $length flops ([llength $loads] loads)"
+        break
+      }
+      lassign [lindex $loads 0] kind object
+      if {$kind eq "port"} {
+        set end [$object getName]
+        break
+      }
+      if {$kind eq "latch"} {
+        set latch [clock_source [$object findITerm CLK]]
+        set net [output_net $object]
+        continue
+      }
+      incr length
+      if {[string match $sync_pattern [$object getName]]} {
+        lappend sync_in_chain [$object getName]
+      }
+      set source [clock_source [$object findITerm CLK]]
+      if {$clock ne "" && $source ne $clock} {
+        lappend crossings "$chain:$clock>$source"
+        if {$latch ne $clock} {
+          lappend faults "chain $chain passes from $clock to $source without a lockup latch on $clock"
+        }
+      }
+      set clock $source
+      set latch ""
+      set net [output_net $object]
+    }
+    if {$end ne "scan_out\[$chain\]"} {
+      lappend faults "chain $chain ends at '$end'"
+    }
+    lappend lengths $length
+    incr stitched $length
+  }
+  set scan_flops 0
+  set sync_scan {}
+  foreach inst [$::block getInsts] {
+    if {[string match SDF* [[$inst getMaster] getName]]} {
+      incr scan_flops
+      if {[string match $sync_pattern [$inst getName]]} {
+        lappend sync_scan [$inst getName]
+      }
+    }
+  }
+  result [expr {[llength $faults] == 0 && [tcl::mathfunc::min {*}$lengths] > 0}] chains \
+    "chains $chains, lengths $lengths [lrange $faults 0 2]"
+  result [expr {$stitched == $scan_flops}] chain_coverage "$stitched of $scan_flops scan flops in the chains"
+  set longest [tcl::mathfunc::max {*}$lengths]
+  set shortest [tcl::mathfunc::min {*}$lengths]
+  result [expr {$longest > 0 && ($longest - $shortest) <= 0.1 * $longest}] chain_balance \
+    "lengths $shortest to $longest, limit 10%"
+  set once 1
+  foreach chain $chains {
+    if {[llength [lsearch -all $crossings $chain:*]] > 1} {
+      set once 0
+    }
+  }
+  result $once chain_clocks "clock changes [expr {[llength $crossings] ? $crossings : {none}}], at most one a chain"
+  result [expr {[llength $sync_in_chain] == 0 && [llength $sync_scan] == 0}] synchronizers_out_of_chains \
+    "[llength $sync_in_chain] synchronizer flops in a chain, [llength $sync_scan] made scan flops [lrange [concat $sync_in_chain $sync_scan] 0 4]"
+}
+
 set die [$block getDieArea]
 set core [$block getCoreArea]
 puts "level $level, die [um [$die xMin]] [um [$die yMin]] [um [$die xMax]] [um [$die yMax]]"
@@ -329,13 +469,40 @@ if {$level eq "slice"} {
     clk_reg S rst_reg_n S reg_* S scan_* S
   } M7
   result [expr {$::env(SIGNAL_LAYERS) eq "M2-M7"}] routing_layers "signal layers $::env(SIGNAL_LAYERS), planned M2-M7"
-  set sync_scan {}
-  foreach inst [$block getInsts] {
-    if {[string match *sync* [$inst getName]] && [string match SDF* [[$inst getMaster] getName]]} {
-      lappend sync_scan [$inst getName]
+
+  # port registers: every region keeps its group, and every member lies inside
+  set empty {}
+  set outside {}
+  set members 0
+  foreach region [$block getRegions] {
+    set groups [$region getGroups]
+    if {[llength $groups] == 0} {
+      lappend empty [$region getName]
+      continue
+    }
+    set boxes [lmap box [$region getBoundaries] {box_of $box}]
+    foreach group $groups {
+      foreach inst [$group getInsts] {
+        incr members
+        set placed [box_of [$inst getBBox]]
+        set inside 0
+        foreach box $boxes {
+          if {[lindex $placed 0] >= [lindex $box 0] && [lindex $placed 1] >= [lindex $box 1] &&
+              [lindex $placed 2] <= [lindex $box 2] && [lindex $placed 3] <= [lindex $box 3]} {
+            set inside 1
+          }
+        }
+        if {!$inside} {
+          lappend outside [$inst getName]
+        }
+      }
     }
   }
-  result [expr {[llength $sync_scan] == 0}] synchronizers_not_scan "[llength $sync_scan] synchronizer flops made scan flops"
+  set regions [llength [$block getRegions]]
+  result [expr {$regions > 0 && [llength $empty] == 0 && [llength $outside] == 0}] port_regions \
+    "$regions regions, $members cells, [llength $empty] regions without cells [lrange $empty 0 4], [llength $outside] cells outside [lrange $outside 0 4]"
+
+  check_top_chains {16 17} *sync*
 }
 
 puts "$passes passed, $failures failed"

@@ -39,12 +39,12 @@ SLICE_CLOCK_LAYERS := M4-M6
 SLICE_ENV = DESIGN=vrf_slice FLOW_DIR=flow/slice OUT_DIR=$(SLICE_DIR) \
   LIBS="$(SS_LIBS)" TECH_LEF="$(TECH_LEF)" CELL_LEFS="$(CELL_LEFS)" RC_TCL=$(RC_TCL) \
   MAKE_TRACKS=$(PLATFORM_DIR)/openRoad/make_tracks.tcl SDC=$(SLICE_SDC) NETLIST=$(SLICE_NETLIST) \
-  DONT_USE="$(SLICE_DONT_USE)"
+  DONT_USE="$(SLICE_DONT_USE)" MSG_FAST_ARCS=$(MSG_FAST_ARCS)
 
 STAMP := flow/stamp.sh
 SLICE_SETUP := flow/slice/setup.tcl
 
-.PHONY: synth-slice floorplan-slice place-slice equiv-slice early-slice picture-slice lint-slice check-faults-slice views-slice
+.PHONY: synth-slice floorplan-slice place-slice equiv-slice early-slice picture-slice lint-slice check-faults-slice views-slice cts-slice repair-slice grt-slice route-slice antenna-slice fill-slice gds-slice check-stream-fault-slice
 
 lint-slice:
 	verilator --lint-only -Wall -Wno-UNUSEDPARAM --top-module vrf_slice $(SLICE_RTL)
@@ -180,13 +180,138 @@ check-floorplan-fault-slice: $(SLICE_DIR)/3_place.odb
 	  > $(SLICE_FAULTS)/check_pin_moved.log 2>&1
 	grep "FAIL pin_sides" $(SLICE_FAULTS)/check_pin_moved.log
 
+# Each stage from the tree on is judged in four sessions, one for each mode
+# and corner, with only that corner loaded.
+define slice_judge
+	for run in "func $(SLICE_SDC) ss" "func $(SLICE_SDC) ff" "shift $(SLICE_SHIFT_SDC) ss" "shift $(SLICE_SHIFT_SDC) ff"; do \
+	  set -- $$run; \
+	  if [ $$3 = ss ]; then libs="$(SS_LIBS)"; else libs="$(FF_LIBS)"; fi; \
+	  env $(SLICE_ENV) IN_DB=$(SLICE_DIR)/$(1).odb LIBS="$$libs" SDC=$$2 MODE=$$1 CORNER=$$3 STAGE=$(1) \
+	    CLOCK_TREE=1 PARASITICS=$(2) CLOCK_WIRE_LAYER=$(SLICE_CLOCK_WIRE_LAYER) RCX_RULES=$(PLATFORM_DIR)/rcx_patterns.rules \
+	    $(PNR) $(PNR_FLAGS) flow/slice/report.tcl > $(SLICE_DIR)/$(1).$$1.$$3.log 2>&1 \
+	    || { tail -20 $(SLICE_DIR)/$(1).$$1.$$3.log; exit 1; }; \
+	done
+	@for file in $(SLICE_DIR)/$(1).*.summary; do echo "$$file"; head -8 $$file; done
+endef
+
+# clock tree
+SLICE_CLOCK_BUFFERS := BUFx4_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12f_ASAP7_75t_R
+SLICE_CLOCK_ROOT := BUFx12f_ASAP7_75t_R
+SLICE_CLOCK_WIRE_LAYER := M5
+SLICE_CLOCK_MAX_SKEW := 20
+
+$(SLICE_DIR)/4_1_cts.stamp: $(SLICE_DIR)/3_place.odb FORCE
+	@$(STAMP) $@ $< $(SLICE_SDC) $(SLICE_SETUP) flow/slice/cts.tcl "$(SLICE_CLOCK_BUFFERS)" $(SLICE_CLOCK_ROOT) \
+	  $(SLICE_CLOCK_WIRE_LAYER) $(SLICE_CLOCK_MAX_SKEW) $(SLICE_SIGNAL_LAYERS) $(SLICE_CLOCK_LAYERS)
+
+$(SLICE_DIR)/4_1_cts.odb: $(SLICE_DIR)/4_1_cts.stamp
+	rm -f $@
+	env $(SLICE_ENV) IN_DB=$(SLICE_DIR)/3_place.odb CLOCK_BUFFERS="$(SLICE_CLOCK_BUFFERS)" CLOCK_ROOT=$(SLICE_CLOCK_ROOT) \
+	  CLOCK_WIRE_LAYER=$(SLICE_CLOCK_WIRE_LAYER) CLOCK_MAX_SKEW=$(SLICE_CLOCK_MAX_SKEW) \
+	  SIGNAL_LAYERS=$(SLICE_SIGNAL_LAYERS) CLOCK_LAYERS=$(SLICE_CLOCK_LAYERS) \
+	  $(PNR) $(PNR_FLAGS) flow/slice/cts.tcl > $(SLICE_DIR)/4_1_cts.log 2>&1 \
+	  || { tail -20 $(SLICE_DIR)/4_1_cts.log; exit 1; }
+	$(call slice_judge,4_1_cts,placement)
+
+cts-slice: $(SLICE_DIR)/4_1_cts.odb
+
+# timing repair after the tree: setup and hold in functional mode, then hold
+# in shift mode, with the slow and fast corners loaded together
+SLICE_SETUP_MARGIN := 10
+SLICE_HOLD_MARGIN := 15
+SLICE_SLEW_MARGIN := 10
+SLICE_CAP_MARGIN := 10
+SLICE_REPAIR_ENV = $(SLICE_ENV) FAST_LIBS="$(FF_LIBS)" SIGNAL_LAYERS=$(SLICE_SIGNAL_LAYERS) CLOCK_LAYERS=$(SLICE_CLOCK_LAYERS) \
+  CLOCK_WIRE_LAYER=$(SLICE_CLOCK_WIRE_LAYER) SETUP_MARGIN=$(SLICE_SETUP_MARGIN) HOLD_MARGIN=$(SLICE_HOLD_MARGIN) \
+  SLEW_MARGIN=$(SLICE_SLEW_MARGIN) CAP_MARGIN=$(SLICE_CAP_MARGIN)
+
+$(SLICE_DIR)/4_2_repair.stamp: $(SLICE_DIR)/4_1_cts.odb FORCE
+	@$(STAMP) $@ $< $(SLICE_SDC) $(SLICE_SHIFT_SDC) $(SLICE_SETUP) flow/slice/repair.tcl "$(FF_LIBS)" \
+	  $(SLICE_SETUP_MARGIN) $(SLICE_HOLD_MARGIN) $(SLICE_SLEW_MARGIN) $(SLICE_CAP_MARGIN) $(SLICE_CLOCK_WIRE_LAYER)
+
+$(SLICE_DIR)/4_2_repair.odb: $(SLICE_DIR)/4_2_repair.stamp
+	rm -f $@
+	env $(SLICE_REPAIR_ENV) IN_DB=$(SLICE_DIR)/4_1_cts.odb REPAIR_SETUP=1 STAGE=4_2_repair_func \
+	  $(PNR) $(PNR_FLAGS) flow/slice/repair.tcl > $(SLICE_DIR)/4_2_repair_func.log 2>&1 \
+	  || { tail -20 $(SLICE_DIR)/4_2_repair_func.log; exit 1; }
+	env $(SLICE_REPAIR_ENV) IN_DB=$(SLICE_DIR)/4_2_repair_func.odb SDC=$(SLICE_SHIFT_SDC) REPAIR_SETUP=0 STAGE=4_2_repair \
+	  $(PNR) $(PNR_FLAGS) flow/slice/repair.tcl > $(SLICE_DIR)/4_2_repair_shift.log 2>&1 \
+	  || { tail -20 $(SLICE_DIR)/4_2_repair_shift.log; exit 1; }
+	$(call slice_judge,4_2_repair,placement)
+
+repair-slice: $(SLICE_DIR)/4_2_repair.odb
+
+# global route
+$(SLICE_DIR)/5_1_grt.stamp: $(SLICE_DIR)/4_2_repair.odb FORCE
+	@$(STAMP) $@ $< $(SLICE_SDC) $(SLICE_SETUP) flow/slice/grt.tcl "$(FF_LIBS)" \
+	  $(SLICE_SETUP_MARGIN) $(SLICE_HOLD_MARGIN) $(SLICE_SIGNAL_LAYERS) $(SLICE_CLOCK_LAYERS)
+
+$(SLICE_DIR)/5_1_grt.odb: $(SLICE_DIR)/5_1_grt.stamp
+	rm -f $@
+	env $(SLICE_REPAIR_ENV) IN_DB=$(SLICE_DIR)/4_2_repair.odb \
+	  $(PNR) $(PNR_FLAGS) flow/slice/grt.tcl > $(SLICE_DIR)/5_1_grt.log 2>&1 \
+	  || { tail -20 $(SLICE_DIR)/5_1_grt.log; exit 1; }
+	$(call slice_judge,5_1_grt,global)
+
+grt-slice: $(SLICE_DIR)/5_1_grt.odb
+
+# detailed route
+$(SLICE_DIR)/5_2_route.stamp: $(SLICE_DIR)/5_1_grt.odb FORCE
+	@$(STAMP) $@ $< $(SLICE_SDC) $(SLICE_SETUP) flow/slice/route.tcl $(SLICE_SIGNAL_LAYERS) $(SLICE_CLOCK_LAYERS)
+
+$(SLICE_DIR)/5_2_route.odb: $(SLICE_DIR)/5_2_route.stamp
+	rm -f $@
+	env $(SLICE_ENV) IN_DB=$(SLICE_DIR)/5_1_grt.odb SIGNAL_LAYERS=$(SLICE_SIGNAL_LAYERS) CLOCK_LAYERS=$(SLICE_CLOCK_LAYERS) \
+	  $(PNR) $(PNR_FLAGS) flow/slice/route.tcl > $(SLICE_DIR)/5_2_route.log 2>&1 \
+	  || { tail -20 $(SLICE_DIR)/5_2_route.log; exit 1; }
+	@echo "router violations left: $$(grep -c '^violation type' $(SLICE_DIR)/5_2_route.drc.rpt || true)"
+
+route-slice: $(SLICE_DIR)/5_2_route.odb
+
+# antenna check
+$(SLICE_DIR)/5_2_route.antenna.rpt: $(SLICE_DIR)/5_2_route.odb flow/slice/antenna.tcl
+	rm -f $@
+	env $(SLICE_ENV) IN_DB=$(SLICE_DIR)/5_2_route.odb \
+	  $(PNR) $(PNR_FLAGS) flow/slice/antenna.tcl > $(SLICE_DIR)/5_2_antenna.log 2>&1 \
+	  || { rm -f $@; tail -20 $(SLICE_DIR)/5_2_antenna.log; exit 1; }
+	grep "antenna violations" $(SLICE_DIR)/5_2_antenna.log
+
+antenna-slice: $(SLICE_DIR)/5_2_route.antenna.rpt
+
+# filler cells, and the final timing on extracted wires
+SLICE_FILL_CELLS := $(foreach vt,$(VTS),FILLER_ASAP7_75t_$(vt) FILLERxp5_ASAP7_75t_$(vt))
+
+$(SLICE_DIR)/5_3_fill.stamp: $(SLICE_DIR)/5_2_route.odb $(SLICE_DIR)/5_2_route.antenna.rpt FORCE
+	@$(STAMP) $@ $< $(SLICE_SETUP) flow/slice/fill.tcl "$(SLICE_FILL_CELLS)"
+
+$(SLICE_DIR)/5_3_fill.odb: $(SLICE_DIR)/5_3_fill.stamp
+	rm -f $@
+	env $(SLICE_ENV) IN_DB=$(SLICE_DIR)/5_2_route.odb FILL_CELLS="$(SLICE_FILL_CELLS)" \
+	  $(PNR) $(PNR_FLAGS) flow/slice/fill.tcl > $(SLICE_DIR)/5_3_fill.log 2>&1 \
+	  || { tail -20 $(SLICE_DIR)/5_3_fill.log; exit 1; }
+	$(call slice_judge,5_3_fill,extracted)
+
+fill-slice: $(SLICE_DIR)/5_3_fill.odb
+
+# layout stream, merged with the cells' layouts
+SLICE_GDS := $(SLICE_DIR)/6_final.gds
+CELL_GDS := $(foreach vt,$(VTS),$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+
+$(SLICE_GDS): $(SLICE_DIR)/5_3_fill.odb flow/stream.py
+	rm -f $@
+	$(PYTHON_EXE) flow/stream.py --tech $(PLATFORM_DIR)/KLayout/asap7.lyt --lef $(TECH_LEF) $(CELL_LEFS) \
+	  --def $(SLICE_DIR)/5_3_fill.def --gds $(CELL_GDS) --top vrf_slice --out $@ > $(SLICE_DIR)/6_gds.log 2>&1 \
+	  || { rm -f $@; tail -20 $(SLICE_DIR)/6_gds.log; exit 1; }
+
+gds-slice: $(SLICE_GDS)
+
 # views for the top
 # Each Liberty view is written in a session with only its own corner loaded,
 # because with several loaded every view takes the slow clock to output.
 SLICE_VIEWS := $(SLICE_DIR)/views
-SLICE_VIEWS_FROM := 3_place
-SLICE_VIEWS_TREE := 0
-SLICE_VIEWS_PARASITICS := placement
+SLICE_VIEWS_FROM := 5_3_fill
+SLICE_VIEWS_TREE := 1
+SLICE_VIEWS_PARASITICS := extracted
 SLICE_VIEWS_ENV = $(SLICE_ENV) IN_DB=$(SLICE_DIR)/$(SLICE_VIEWS_FROM).odb VIEWS_DIR=$(SLICE_VIEWS) TIMING_VIEWS=1 \
   CLOCK_TREE=$(SLICE_VIEWS_TREE) PARASITICS=$(SLICE_VIEWS_PARASITICS) RCX_RULES=$(PLATFORM_DIR)/rcx_patterns.rules
 
@@ -207,3 +332,13 @@ $(SLICE_VIEWS)/READY: $(SLICE_VIEWS)/views.stamp
 	echo "$$(date -u '+%Y-%m-%d %H:%M UTC') vrf_slice LEF and SS, TT and FF Liberty written from $(SLICE_VIEWS_FROM)" > $@
 
 views-slice: $(SLICE_VIEWS)/READY
+
+# The stream must stop when a cell has no layout: here the LVT cells' GDS is
+# left out.
+check-stream-fault-slice: $(SLICE_DIR)/5_3_fill.odb
+	mkdir -p $(SLICE_FAULTS)
+	! $(PYTHON_EXE) flow/stream.py --tech $(PLATFORM_DIR)/KLayout/asap7.lyt --lef $(TECH_LEF) $(CELL_LEFS) \
+	  --def $(SLICE_DIR)/5_3_fill.def --gds $(filter-out %_L_220121a.gds,$(CELL_GDS)) --top vrf_slice \
+	  --out $(SLICE_FAULTS)/missing_cells.gds > $(SLICE_FAULTS)/missing_cells.log 2>&1
+	grep "cell without layout" $(SLICE_FAULTS)/missing_cells.log
+	test ! -e $(SLICE_FAULTS)/missing_cells.gds

@@ -1,10 +1,12 @@
 TOP_DIR := build/vrf_top
 TOP_SDC ?= constraints/vrf_top.func.sdc
+TOP_SHIFT_SDC ?= constraints/vrf_top.shift.sdc
 TOP_NETLIST ?= $(TOP_DIR)/synth/vrf_top.v
 
 # the slice as a hard block
 TOP_SLICE_LEF ?= $(SLICE_DIR)/views/vrf_slice.lef
 TOP_SLICE_LIB ?= $(SLICE_DIR)/views/vrf_slice_ss.lib
+TOP_SLICE_LIB_FF ?= $(SLICE_DIR)/views/vrf_slice_ff.lib
 
 # cells that no layout step may add
 TOP_DONT_USE := $(KIT_DONT_USE) DFFHQx4* DFFLQ* DHL* DLL*
@@ -33,6 +35,11 @@ TOP_LANDING := 1.6 30.0
 TOP_PIN_LAYER_HORIZONTAL := M4
 TOP_PIN_LAYER_VERTICAL := M3
 
+# scan
+TOP_SCAN_EXCLUDE := *sync*
+TOP_SCAN_COLUMN := 4.0
+TOP_LOCKUP_CELL := DLLx1_ASAP7_75t_R
+
 # placement
 TOP_PLACE_DENSITY := 0.6
 TOP_SIGNAL_LAYERS := M2-M7
@@ -47,13 +54,13 @@ TOP_SUPPLY_VOLTS := 0.70
 TOP_ENV = DESIGN=vrf_top FLOW_DIR=flow/top OUT_DIR=$(TOP_DIR) \
   LIBS="$(SS_LIBS) $(TOP_SLICE_LIB)" TECH_LEF="$(TECH_LEF)" CELL_LEFS="$(CELL_LEFS)" MACRO_LEFS="$(TOP_SLICE_LEF)" \
   RC_TCL=$(RC_TCL) MAKE_TRACKS=$(PLATFORM_DIR)/openRoad/make_tracks.tcl SDC=$(TOP_SDC) NETLIST=$(TOP_NETLIST) \
-  DONT_USE="$(TOP_DONT_USE)"
+  DONT_USE="$(TOP_DONT_USE)" MSG_NOTES="$(MSG_FAST_ARCS) $(MSG_MODEL_PINS) $(MSG_SCENES)"
 
 TOP_SETUP := flow/top/setup.tcl
 
-.PHONY: floorplan-top place-top picture-top ir-top check-floorplan-top
+.PHONY: floorplan-top place-top picture-top picture-route-top ir-top check-floorplan-top check-floorplan-fault-top cts-top repair-top grt-top route-top antenna-top fill-top flat-top gds-top-alone gds-top
 
-# floorplan, power grid and pins
+# floorplan, power grid, pins and scan flops
 $(TOP_DIR)/2_1_floorplan.stamp: $(TOP_NETLIST) FORCE
 	@$(STAMP) $@ $(TOP_NETLIST) $(TOP_SDC) $(TOP_SLICE_LEF) $(TOP_SLICE_LIB) $(TOP_SETUP) flow/top/floorplan.tcl \
 	  "$(TOP_DONT_USE)" $(TOP_PORT_COLUMN) $(TOP_CHANNEL) $(TOP_STRIP) $(TOP_SPINE) \
@@ -65,6 +72,9 @@ $(TOP_DIR)/2_2_pdn.stamp: $(TOP_DIR)/2_1_floorplan.odb FORCE
 
 $(TOP_DIR)/2_3_pins.stamp: $(TOP_DIR)/2_2_pdn.odb FORCE
 	@$(STAMP) $@ $< $(TOP_SETUP) flow/top/pins.tcl $(TOP_PIN_LAYER_HORIZONTAL) $(TOP_PIN_LAYER_VERTICAL)
+
+$(TOP_DIR)/2_4_scan.stamp: $(TOP_DIR)/2_3_pins.odb FORCE
+	@$(STAMP) $@ $< $(TOP_SETUP) flow/top/scan.tcl "$(TOP_SCAN_EXCLUDE)"
 
 $(TOP_DIR)/2_1_floorplan.odb: $(TOP_DIR)/2_1_floorplan.stamp
 	rm -f $@
@@ -89,16 +99,25 @@ $(TOP_DIR)/2_3_pins.odb: $(TOP_DIR)/2_3_pins.stamp
 	  $(PNR) $(PNR_FLAGS) flow/top/pins.tcl > $(TOP_DIR)/2_3_pins.log 2>&1 \
 	  || { tail -20 $(TOP_DIR)/2_3_pins.log; exit 1; }
 
-floorplan-top: $(TOP_DIR)/2_3_pins.odb
+$(TOP_DIR)/2_4_scan.odb: $(TOP_DIR)/2_4_scan.stamp
+	rm -f $@
+	env $(TOP_ENV) IN_DB=$(TOP_DIR)/2_3_pins.odb SCAN_EXCLUDE="$(TOP_SCAN_EXCLUDE)" \
+	  $(PNR) $(PNR_FLAGS) flow/top/scan.tcl > $(TOP_DIR)/2_4_scan.log 2>&1 \
+	  || { tail -20 $(TOP_DIR)/2_4_scan.log; exit 1; }
+	grep "scan flops swapped" $(TOP_DIR)/2_4_scan.log
+
+floorplan-top: $(TOP_DIR)/2_4_scan.odb
 
 # placement
-$(TOP_DIR)/3_place.stamp: $(TOP_DIR)/2_3_pins.odb FORCE
-	@$(STAMP) $@ $< $(TOP_SDC) $(TOP_SETUP) flow/top/place.tcl $(TOP_PLACE_DENSITY) $(TOP_SIGNAL_LAYERS) $(TOP_CLOCK_LAYERS)
+$(TOP_DIR)/3_place.stamp: $(TOP_DIR)/2_4_scan.odb FORCE
+	@$(STAMP) $@ $< $(TOP_SDC) $(TOP_SHIFT_SDC) $(TOP_SLICE_LIB) $(TOP_SETUP) flow/top/place.tcl flow/top/stitch.tcl \
+	  $(TOP_PLACE_DENSITY) $(TOP_SIGNAL_LAYERS) $(TOP_CLOCK_LAYERS) $(TOP_SCAN_COLUMN) $(TOP_LOCKUP_CELL)
 
 $(TOP_DIR)/3_place.odb: $(TOP_DIR)/3_place.stamp
 	rm -f $@
-	env $(TOP_ENV) IN_DB=$(TOP_DIR)/2_3_pins.odb PLACE_DENSITY=$(TOP_PLACE_DENSITY) \
+	env $(TOP_ENV) IN_DB=$(TOP_DIR)/2_4_scan.odb PLACE_DENSITY=$(TOP_PLACE_DENSITY) \
 	  SIGNAL_LAYERS=$(TOP_SIGNAL_LAYERS) CLOCK_LAYERS=$(TOP_CLOCK_LAYERS) \
+	  SCAN_COLUMN=$(TOP_SCAN_COLUMN) LOCKUP_CELL=$(TOP_LOCKUP_CELL) SHIFT_SDC=$(TOP_SHIFT_SDC) \
 	  $(PNR) $(PNR_FLAGS) flow/top/place.tcl > $(TOP_DIR)/3_place.log 2>&1 \
 	  || { tail -20 $(TOP_DIR)/3_place.log; exit 1; }
 	cat $(TOP_DIR)/3_place.summary
@@ -121,12 +140,182 @@ $(TOP_DIR)/ir.log: $(TOP_DIR)/ir.stamp
 ir-top: $(TOP_DIR)/ir.log
 
 picture-top: $(TOP_DIR)/3_place.png
+picture-route-top: $(TOP_DIR)/5_3_fill.png
 
-$(TOP_DIR)/3_place.png: $(TOP_DIR)/3_place.odb
+$(TOP_DIR)/3_place.png $(TOP_DIR)/5_3_fill.png: $(TOP_DIR)/%.png: $(TOP_DIR)/%.odb
 	env QT_QPA_PLATFORM=offscreen TECH_LEF="$(TECH_LEF)" CELL_LEFS="$(CELL_LEFS)" MACRO_LEFS="$(TOP_SLICE_LEF)" \
-	  DEF=$(TOP_DIR)/3_place.def IMAGE=$@ \
+	  DEF=$(TOP_DIR)/$*.def IMAGE=$@ \
 	  $(DRAW) $(DRAW_FLAGS) flow/top/image.tcl > $(TOP_DIR)/picture.log 2>&1 \
 	  || { tail -20 $(TOP_DIR)/picture.log; exit 1; }
+
+# Each stage from the tree on is judged in four sessions, one for each mode
+# and corner, with only that corner loaded.
+define top_judge
+	for run in "func $(TOP_SDC) ss" "func $(TOP_SDC) ff" "shift $(TOP_SHIFT_SDC) ss" "shift $(TOP_SHIFT_SDC) ff"; do \
+	  set -- $$run; \
+	  if [ $$3 = ss ]; then libs="$(SS_LIBS) $(TOP_SLICE_LIB)"; slice=$(TOP_SLICE_LIB); \
+	  else libs="$(FF_LIBS) $(TOP_SLICE_LIB_FF)"; slice=$(TOP_SLICE_LIB_FF); fi; \
+	  env $(TOP_ENV) IN_DB=$(TOP_DIR)/$(1).odb LIBS="$$libs" SLICE_LIB=$$slice SDC=$$2 MODE=$$1 CORNER=$$3 STAGE=$(1) \
+	    PARASITICS=$(2) CLOCK_WIRE_LAYER=$(TOP_CLOCK_WIRE_LAYER) RCX_RULES=$(PLATFORM_DIR)/rcx_patterns.rules \
+	    $(PNR) $(PNR_FLAGS) flow/top/report.tcl > $(TOP_DIR)/$(1).$$1.$$3.log 2>&1 \
+	    || { tail -20 $(TOP_DIR)/$(1).$$1.$$3.log; exit 1; }; \
+	done
+	@for file in $(TOP_DIR)/$(1).*.summary; do echo "$$file"; head -11 $$file; done
+endef
+
+# clock tree: own trunk and H of column taps, then the builder below the taps
+TOP_CLOCK_BUFFERS := BUFx4_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12f_ASAP7_75t_R
+TOP_CLOCK_ROOT := BUFx12f_ASAP7_75t_R
+TOP_CLOCK_DELAY_CELL := BUFx2_ASAP7_75t_R
+TOP_CLOCK_WIRE_LAYER := M5
+TOP_CLOCK_MAX_SKEW := 20
+TOP_TRUNK_STEP := 43
+TOP_BAR_CLEARANCE := 4.0
+TOP_CLOCK_PORT_LEAD := 60
+
+$(TOP_DIR)/4_1_cts.stamp: $(TOP_DIR)/3_place.odb FORCE
+	@$(STAMP) $@ $< $(TOP_SDC) $(TOP_SLICE_LIB) $(TOP_SETUP) flow/top/cts.tcl "$(TOP_CLOCK_BUFFERS)" $(TOP_CLOCK_ROOT) \
+	  $(TOP_CLOCK_DELAY_CELL) $(TOP_CLOCK_WIRE_LAYER) $(TOP_CLOCK_MAX_SKEW) $(TOP_TRUNK_STEP) $(TOP_BAR_CLEARANCE) \
+	  $(TOP_CLOCK_PORT_LEAD) $(TOP_SIGNAL_LAYERS) $(TOP_CLOCK_LAYERS)
+
+$(TOP_DIR)/4_1_cts.odb: $(TOP_DIR)/4_1_cts.stamp
+	rm -f $@
+	env $(TOP_ENV) IN_DB=$(TOP_DIR)/3_place.odb SLICE_LIB=$(TOP_SLICE_LIB) CLOCK_BUFFERS="$(TOP_CLOCK_BUFFERS)" \
+	  CLOCK_ROOT=$(TOP_CLOCK_ROOT) CLOCK_DELAY_CELL=$(TOP_CLOCK_DELAY_CELL) CLOCK_WIRE_LAYER=$(TOP_CLOCK_WIRE_LAYER) \
+	  CLOCK_MAX_SKEW=$(TOP_CLOCK_MAX_SKEW) TRUNK_STEP=$(TOP_TRUNK_STEP) BAR_CLEARANCE=$(TOP_BAR_CLEARANCE) CLOCK_PORT_LEAD=$(TOP_CLOCK_PORT_LEAD) \
+	  SIGNAL_LAYERS=$(TOP_SIGNAL_LAYERS) CLOCK_LAYERS=$(TOP_CLOCK_LAYERS) \
+	  $(PNR) $(PNR_FLAGS) flow/top/cts.tcl > $(TOP_DIR)/4_1_cts.log 2>&1 \
+	  || { tail -20 $(TOP_DIR)/4_1_cts.log; exit 1; }
+	cat $(TOP_DIR)/4_1_cts.summary
+	$(call top_judge,4_1_cts,placement)
+
+cts-top: $(TOP_DIR)/4_1_cts.odb
+
+# timing repair after the tree: setup and hold in both modes, with the slow
+# and fast corners loaded together
+TOP_SETUP_MARGIN := 10
+TOP_HOLD_MARGIN := 5
+TOP_REPAIR_ENV = $(TOP_ENV) FAST_LIBS="$(FF_LIBS) $(TOP_SLICE_LIB_FF)" SHIFT_SDC=$(TOP_SHIFT_SDC) \
+  SIGNAL_LAYERS=$(TOP_SIGNAL_LAYERS) CLOCK_LAYERS=$(TOP_CLOCK_LAYERS) CLOCK_WIRE_LAYER=$(TOP_CLOCK_WIRE_LAYER) \
+  SETUP_MARGIN=$(TOP_SETUP_MARGIN) HOLD_MARGIN=$(TOP_HOLD_MARGIN)
+
+$(TOP_DIR)/4_2_repair.stamp: $(TOP_DIR)/4_1_cts.odb FORCE
+	@$(STAMP) $@ $< $(TOP_SDC) $(TOP_SHIFT_SDC) $(TOP_SLICE_LIB_FF) $(TOP_SETUP) flow/top/repair.tcl "$(FF_LIBS)" \
+	  $(TOP_SETUP_MARGIN) $(TOP_HOLD_MARGIN) $(TOP_CLOCK_WIRE_LAYER)
+
+$(TOP_DIR)/4_2_repair.odb: $(TOP_DIR)/4_2_repair.stamp
+	rm -f $@
+	env $(TOP_REPAIR_ENV) IN_DB=$(TOP_DIR)/4_1_cts.odb \
+	  $(PNR) $(PNR_FLAGS) flow/top/repair.tcl > $(TOP_DIR)/4_2_repair.log 2>&1 \
+	  || { tail -20 $(TOP_DIR)/4_2_repair.log; exit 1; }
+	$(call top_judge,4_2_repair,placement)
+
+repair-top: $(TOP_DIR)/4_2_repair.odb
+
+# global route, with repair on the routes
+$(TOP_DIR)/5_1_grt.stamp: $(TOP_DIR)/4_2_repair.odb FORCE
+	@$(STAMP) $@ $< $(TOP_SDC) $(TOP_SHIFT_SDC) $(TOP_SETUP) flow/top/grt.tcl "$(FF_LIBS)" \
+	  $(TOP_SETUP_MARGIN) $(TOP_HOLD_MARGIN) $(TOP_SIGNAL_LAYERS) $(TOP_CLOCK_LAYERS)
+
+$(TOP_DIR)/5_1_grt.odb: $(TOP_DIR)/5_1_grt.stamp
+	rm -f $@
+	env $(TOP_REPAIR_ENV) IN_DB=$(TOP_DIR)/4_2_repair.odb \
+	  $(PNR) $(PNR_FLAGS) flow/top/grt.tcl > $(TOP_DIR)/5_1_grt.log 2>&1 \
+	  || { tail -20 $(TOP_DIR)/5_1_grt.log; exit 1; }
+	$(call top_judge,5_1_grt,global)
+
+grt-top: $(TOP_DIR)/5_1_grt.odb
+
+# detailed route, and repair on extracted wires in both modes
+TOP_ROUTED_SETUP_MARGIN := 3
+TOP_ROUTED_HOLD_MARGIN := 3
+
+$(TOP_DIR)/5_2_route.stamp: $(TOP_DIR)/5_1_grt.odb FORCE
+	@$(STAMP) $@ $< $(TOP_SDC) $(TOP_SHIFT_SDC) $(TOP_SETUP) flow/top/route.tcl $(TOP_SIGNAL_LAYERS) $(TOP_CLOCK_LAYERS) \
+	  $(TOP_ROUTED_SETUP_MARGIN) $(TOP_ROUTED_HOLD_MARGIN)
+
+$(TOP_DIR)/5_2_route.odb: $(TOP_DIR)/5_2_route.stamp
+	rm -f $@
+	env $(TOP_REPAIR_ENV) IN_DB=$(TOP_DIR)/5_1_grt.odb RCX_RULES=$(PLATFORM_DIR)/rcx_patterns.rules \
+	  ROUTED_SETUP_MARGIN=$(TOP_ROUTED_SETUP_MARGIN) ROUTED_HOLD_MARGIN=$(TOP_ROUTED_HOLD_MARGIN) \
+	  $(PNR) $(PNR_FLAGS) flow/top/route.tcl > $(TOP_DIR)/5_2_route.log 2>&1 \
+	  || { tail -20 $(TOP_DIR)/5_2_route.log; exit 1; }
+	@echo "router violations left: $$(grep -c '^violation type' $(TOP_DIR)/5_2_route.drc.rpt || true)"
+
+route-top: $(TOP_DIR)/5_2_route.odb
+
+# antenna check
+$(TOP_DIR)/5_2_route.antenna.rpt: $(TOP_DIR)/5_2_route.odb flow/top/antenna.tcl
+	rm -f $@
+	env $(TOP_ENV) IN_DB=$(TOP_DIR)/5_2_route.odb \
+	  $(PNR) $(PNR_FLAGS) flow/top/antenna.tcl > $(TOP_DIR)/5_2_antenna.log 2>&1 \
+	  || { rm -f $@; tail -20 $(TOP_DIR)/5_2_antenna.log; exit 1; }
+	grep "antenna violations" $(TOP_DIR)/5_2_antenna.log
+
+antenna-top: $(TOP_DIR)/5_2_route.antenna.rpt
+
+# filler cells, and the final timing on extracted wires
+TOP_FILL_CELLS := $(foreach vt,$(VTS),FILLER_ASAP7_75t_$(vt) FILLERxp5_ASAP7_75t_$(vt))
+
+$(TOP_DIR)/5_3_fill.stamp: $(TOP_DIR)/5_2_route.odb $(TOP_DIR)/5_2_route.antenna.rpt FORCE
+	@$(STAMP) $@ $< $(TOP_SETUP) flow/top/fill.tcl "$(TOP_FILL_CELLS)"
+
+$(TOP_DIR)/5_3_fill.odb: $(TOP_DIR)/5_3_fill.stamp
+	rm -f $@
+	env $(TOP_ENV) IN_DB=$(TOP_DIR)/5_2_route.odb FILL_CELLS="$(TOP_FILL_CELLS)" \
+	  $(PNR) $(PNR_FLAGS) flow/top/fill.tcl > $(TOP_DIR)/5_3_fill.log 2>&1 \
+	  || { tail -20 $(TOP_DIR)/5_3_fill.log; exit 1; }
+	$(call top_judge,5_3_fill,extracted)
+
+fill-top: $(TOP_DIR)/5_3_fill.odb
+
+# flat timing of the filled top with the slices' own routed netlists and
+# parasitics, in one session for each mode and corner
+TOP_FLAT := $(TOP_DIR)/flat
+TOP_SLICE_DB ?= $(SLICE_DIR)/5_3_fill.odb
+
+$(TOP_FLAT)/vrf_slice.spef: $(TOP_SLICE_DB) flow/top/flat_parasitics.tcl
+	mkdir -p $(TOP_FLAT)
+	env IN_DB=$(TOP_SLICE_DB) RCX_RULES=$(PLATFORM_DIR)/rcx_patterns.rules SPEF=$@ NETLIST_OUT=$(TOP_FLAT)/vrf_slice.v \
+	  $(PNR) $(PNR_FLAGS) flow/top/flat_parasitics.tcl > $(TOP_FLAT)/slice_parasitics.log 2>&1 \
+	  || { rm -f $@; tail -20 $(TOP_FLAT)/slice_parasitics.log; exit 1; }
+
+$(TOP_FLAT)/vrf_top.spef: $(TOP_DIR)/5_3_fill.odb flow/top/flat_parasitics.tcl
+	mkdir -p $(TOP_FLAT)
+	env IN_DB=$(TOP_DIR)/5_3_fill.odb RCX_RULES=$(PLATFORM_DIR)/rcx_patterns.rules SPEF=$@ NETLIST_OUT=$(TOP_FLAT)/vrf_top.v \
+	  $(PNR) $(PNR_FLAGS) flow/top/flat_parasitics.tcl > $(TOP_FLAT)/top_parasitics.log 2>&1 \
+	  || { rm -f $@; tail -20 $(TOP_FLAT)/top_parasitics.log; exit 1; }
+
+flat-top: $(TOP_FLAT)/vrf_slice.spef $(TOP_FLAT)/vrf_top.spef flow/top/flat.tcl
+	for run in "func $(TOP_SDC) ss" "func $(TOP_SDC) ff" "shift $(TOP_SHIFT_SDC) ss" "shift $(TOP_SHIFT_SDC) ff"; do \
+	  set -- $$run; \
+	  if [ $$3 = ss ]; then libs="$(SS_LIBS)"; else libs="$(FF_LIBS)"; fi; \
+	  env LIBS="$$libs" TECH_LEF="$(TECH_LEF)" CELL_LEFS="$(CELL_LEFS)" SLICE_NETLIST=$(TOP_FLAT)/vrf_slice.v \
+	    TOP_NETLIST=$(TOP_FLAT)/vrf_top.v TOP_SPEF=$(TOP_FLAT)/vrf_top.spef SLICE_SPEF=$(TOP_FLAT)/vrf_slice.spef \
+	    SDC=$$2 OUT_DIR=$(TOP_FLAT) MODE=$$1 CORNER=$$3 \
+	    $(PNR) $(PNR_FLAGS) flow/top/flat.tcl > $(TOP_FLAT)/flat.$$1.$$3.log 2>&1 \
+	    || { tail -20 $(TOP_FLAT)/flat.$$1.$$3.log; exit 1; }; \
+	done
+	@for file in $(TOP_FLAT)/flat.*.summary; do echo "$$file"; cat $$file; done
+
+# layout stream of the top alone, with the slices as their abstracts, and
+# the final stream with the slices' own layouts merged in
+TOP_SLICE_GDS ?= $(SLICE_DIR)/6_final.gds
+TOP_STREAM = $(PYTHON_EXE) flow/top/stream.py --tech $(PLATFORM_DIR)/KLayout/asap7.lyt \
+  --lef $(TECH_LEF) $(CELL_LEFS) $(TOP_SLICE_LEF) --def $(TOP_DIR)/5_3_fill.def --gds $(CELL_GDS) --top vrf_top
+
+$(TOP_DIR)/6_top.gds: $(TOP_DIR)/5_3_fill.odb flow/top/stream.py
+	rm -f $@
+	$(TOP_STREAM) --abstract vrf_slice --out $@ > $(TOP_DIR)/6_top_gds.log 2>&1 \
+	  || { rm -f $@; tail -20 $(TOP_DIR)/6_top_gds.log; exit 1; }
+
+$(TOP_DIR)/6_final.gds: $(TOP_DIR)/5_3_fill.odb $(TOP_SLICE_GDS) flow/top/stream.py
+	rm -f $@
+	$(TOP_STREAM) --block vrf_slice=$(TOP_SLICE_GDS) --out $@ > $(TOP_DIR)/6_gds.log 2>&1 \
+	  || { rm -f $@; tail -20 $(TOP_DIR)/6_gds.log; exit 1; }
+
+gds-top-alone: $(TOP_DIR)/6_top.gds
+gds-top: $(TOP_DIR)/6_final.gds
 
 # floorplan targets of the placed top
 TOP_CHECK_ENV = TECH_LEF="$(TECH_LEF)" CELL_LEFS="$(CELL_LEFS)" MACRO_LEFS="$(TOP_SLICE_LEF)" LEVEL=top \
@@ -136,3 +325,20 @@ check-floorplan-top: $(TOP_DIR)/3_place.odb
 	env $(TOP_CHECK_ENV) DEF=$(TOP_DIR)/3_place.def $(DRAW) $(DRAW_FLAGS) flow/check_floorplan.tcl \
 	  > $(TOP_DIR)/check_floorplan.log 2>&1 || { grep -E "^(PASS|FAIL)|passed" $(TOP_DIR)/check_floorplan.log; exit 1; }
 	grep -E "^(PASS|FAIL)|passed" $(TOP_DIR)/check_floorplan.log
+
+# the same check must fail on a top whose chain 16 ends in a synchronizer
+# flop, and on one whose port column has lost its cells
+TOP_FAULTS := $(TOP_DIR)/faults
+
+check-floorplan-fault-top: $(TOP_DIR)/3_place.odb
+	mkdir -p $(TOP_FAULTS)
+	env $(TOP_CHECK_ENV) DEF=$(TOP_DIR)/3_place.def OUT_DEF=$(TOP_FAULTS)/chain_synchronizer.def \
+	  $(DRAW) $(DRAW_FLAGS) tests/cases/top_chain_synchronizer.tcl > $(TOP_FAULTS)/chain_synchronizer.log 2>&1
+	! env $(TOP_CHECK_ENV) DEF=$(TOP_FAULTS)/chain_synchronizer.def $(DRAW) $(DRAW_FLAGS) flow/check_floorplan.tcl \
+	  > $(TOP_FAULTS)/check_chain_synchronizer.log 2>&1
+	grep "^FAIL synchronizers_out_of_chains" $(TOP_FAULTS)/check_chain_synchronizer.log
+	env $(TOP_CHECK_ENV) DEF=$(TOP_DIR)/3_place.def OUT_DEF=$(TOP_FAULTS)/region_emptied.def \
+	  $(DRAW) $(DRAW_FLAGS) tests/cases/top_region_emptied.tcl > $(TOP_FAULTS)/region_emptied.log 2>&1
+	! env $(TOP_CHECK_ENV) DEF=$(TOP_FAULTS)/region_emptied.def $(DRAW) $(DRAW_FLAGS) flow/check_floorplan.tcl \
+	  > $(TOP_FAULTS)/check_region_emptied.log 2>&1
+	grep "^FAIL port_regions" $(TOP_FAULTS)/check_region_emptied.log

@@ -1,8 +1,17 @@
-run,commit,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells
-2026-12-23-slice-first-synthesis,uncommitted,slice synthesis 64 entries,9 (estimate),,,,,1869.7,11018
-2026-12-23-slice-first-synthesis,uncommitted,slice placement 48 entries,49.9,0.0,-8.0,0.0995,,1719.3,9449
-2026-12-23-slice-first-synthesis,uncommitted,slice placement 64 entries,76.2,0.0,-9.4,0.0994,,2216.9,12203
-2026-12-23-slice-first-synthesis,uncommitted,slice placement 80 entries,37.2,0.0,-8.9,0.0987,,2668.8,14518
-2026-12-23-slice-first-placement,uncommitted,slice synthesis 80 entries,2 (estimate),,,,,2266.9,13236
-2026-12-23-slice-first-placement,uncommitted,slice placement 80 entries with port buffers,50.5,0.0,5.5,0.0987,,2690.4,14765
-2026-12-23-top-first-synthesis,uncommitted,top synthesis,6 (estimate),,,,,1634.4,11244
+run,commit,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells,insertion_ps,skew_ps,utilisation_pct
+2026-12-23-slice-first-synthesis,uncommitted,slice synthesis 64 entries,9 (estimate),,,,,1869.7,11018,,,
+2026-12-23-slice-first-synthesis,uncommitted,slice placement 48 entries,49.9,0.0,-8.0,0.0995,,1719.3,9449,,,
+2026-12-23-slice-first-synthesis,uncommitted,slice placement 64 entries,76.2,0.0,-9.4,0.0994,,2216.9,12203,,,
+2026-12-23-slice-first-synthesis,uncommitted,slice placement 80 entries,37.2,0.0,-8.9,0.0987,,2668.8,14518,,,
+2026-12-23-slice-first-placement,uncommitted,slice synthesis 80 entries,2 (estimate),,,,,2266.9,13236,,,
+2026-12-23-slice-first-placement,uncommitted,slice placement 80 entries with port buffers,50.5,0.0,5.5,0.0987,,2690.4,14765,,,
+2026-12-23-top-first-synthesis,uncommitted,top synthesis,6 (estimate),,,,,1634.4,11244,,,
+top-scan-placement,uncommitted,top placement with scan chains (ideal clocks),19.6,0.0,8.8 (ideal),,,2680.8,18564,,,
+top-clock-tree,uncommitted,top clock tree (placement estimate),-111.5,-208.5,-51.6,,,2499.2,18758,,,
+top-clock-tree,uncommitted,top repair after the tree (placement estimate),10.1,0.0,7.5,,,2393.1,17727,,,
+top-route,uncommitted,top global route,-1.1,-1.1,10.7,0,,2623.5,20265,,,
+top-route,uncommitted,top routed and filled (extracted),5.1,0.0,11.1,0,0,2629.3,20349,,,
+2026-12-23-slice-back-end,uncommitted,slice clock tree (placement estimate),28.2,0.0,-28.1,,,2766.4,15008,194.5,50.7,52.9
+2026-12-23-slice-back-end,uncommitted,slice repair after the tree (placement estimate),26.9,0.0,14.7,,,2788.4,15261,194.6,52.2,53.3
+2026-12-23-slice-back-end,uncommitted,slice global route,33.4,0.0,15.0,0,,2805.6,15418,199.5,53.2,53.6
+2026-12-23-slice-back-end,uncommitted,slice routed and filled (extracted),36.3,0.0,12.2,0,0,2805.6,15418,187.6,50.5,53.6

@@ -3,7 +3,8 @@ design = "designs/vrf_slice.json"
 
 [files]
 synth = "build/vrf_slice/synth/vrf_slice.v"
-def = "build/vrf_slice/3_place.def"
+def = "build/vrf_slice/5_3_fill.def"
+gds = "build/vrf_slice/6_final.gds"
 
 [[mode]]
 name = "func"
@@ -12,6 +13,11 @@ sdc = ["constraints/vrf_slice.func.sdc"]
 [[mode]]
 name = "shift"
 sdc = ["constraints/vrf_slice.shift.sdc"]
+
+[[allow]]
+what = "unread_input"
+names = ["scan_mode"]
+reason = "the slice has no reset synchronizer or clock mux for scan mode to bypass, and the port is kept so that every slice has the interface's scan controls"
 
 [[inserted]]
 hold = { scan_en = 0 }

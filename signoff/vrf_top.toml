@@ -3,7 +3,8 @@ design = "designs/vrf_top.json"
 
 [files]
 synth = "build/vrf_top/synth/vrf_top.v"
-def = "build/vrf_top/3_place.def"
+def = "build/vrf_top/5_3_fill.def"
+gds = "build/vrf_top/6_final.gds"
 
 [[mode]]
 name = "func"
@@ -16,6 +17,7 @@ sdc = ["constraints/vrf_top.shift.sdc"]
 [[macro]]
 name = "vrf_slice"
 lef = "build/vrf_slice/views/vrf_slice.lef"
+gds = "build/vrf_slice/6_final.gds"
 lib = { slow = "build/vrf_slice/views/vrf_slice_ss.lib", fast = "build/vrf_slice/views/vrf_slice_ff.lib", typical = "build/vrf_slice/views/vrf_slice_tt.lib" }
 
 [[inserted]]
@@ -63,3 +65,45 @@ input_ns = [0.0, 0.1]
 name = "scan_out*"
 modes = ["func"]
 output_ns = [0.0, 0.1]
+
+# one source at each core bump, the monitor's bump left out; the points are
+# those of build/vrf_top/bumps.csv, printed by flow/top/power_sources.py
+[power]
+sources.VDD = [
+  ["M9", 74.906, 14.210],
+  ["M9", 174.906, 14.210],
+  ["M9", 274.906, 14.210],
+  ["M9", 24.906, 64.210],
+  ["M9", 124.906, 64.210],
+  ["M9", 224.906, 64.210],
+  ["M9", 324.906, 64.210],
+  ["M9", 74.906, 114.210],
+  ["M9", 174.906, 114.210],
+  ["M9", 274.906, 114.210],
+  ["M9", 24.906, 164.210],
+  ["M9", 124.906, 164.210],
+  ["M9", 224.906, 164.210],
+  ["M9", 324.906, 164.210],
+  ["M9", 74.906, 214.210],
+  ["M9", 174.906, 214.210],
+  ["M9", 274.906, 214.210],
+]
+sources.VSS = [
+  ["M9", 24.906, 14.210],
+  ["M9", 124.906, 14.210],
+  ["M9", 224.906, 14.210],
+  ["M9", 324.906, 14.210],
+  ["M9", 74.906, 64.210],
+  ["M9", 174.906, 64.210],
+  ["M9", 274.906, 64.210],
+  ["M9", 24.906, 114.210],
+  ["M9", 124.906, 114.210],
+  ["M9", 324.906, 114.210],
+  ["M9", 74.906, 164.210],
+  ["M9", 174.906, 164.210],
+  ["M9", 274.906, 164.210],
+  ["M9", 24.906, 214.210],
+  ["M9", 124.906, 214.210],
+  ["M9", 224.906, 214.210],
+  ["M9", 324.906, 214.210],
+]

@@ -1,5 +1,17 @@
-foreach lib $::env(LIBS) {
-  read_liberty $lib
+# Stages after the tree load the fast corner beside the slow one, so that
+# repair sees hold at FF while it mends setup at SS.
+if {[info exists ::env(FAST_LIBS)]} {
+  define_corners ss ff
+  foreach lib $::env(LIBS) {
+    read_liberty -corner ss $lib
+  }
+  foreach lib $::env(FAST_LIBS) {
+    read_liberty -corner ff $lib
+  }
+} else {
+  foreach lib $::env(LIBS) {
+    read_liberty $lib
+  }
 }
 set_dont_use $::env(DONT_USE)
 
@@ -17,13 +29,18 @@ proc read_design {} {
 }
 
 # A pattern that matches nothing is only a warning to the timer, so any
-# warning while the constraints are read stops the run.
+# warning while the constraints are read stops the run. The fast corner's
+# exclusive-or cells carry a non-unate arc that the slow corner's lack, and
+# the timer's note on it is about the libraries, not the constraints.
 proc read_constraints {file} {
   utl::teeStringBegin
   read_sdc $file
   set messages [utl::teeStringEnd]
-  if {[regexp -line {^\[(WARNING|ERROR) STA-[0-9]+\].*$} $messages found]} {
-    error "constraints $file: $found"
+  foreach line [split $messages "\n"] {
+    if {[string first $::env(MSG_FAST_ARCS) $line] >= 0} continue
+    if {[regexp {^\[(WARNING|ERROR) STA-[0-9]+\]} $line]} {
+      error "constraints $file: $line"
+    }
   }
   if {![check_setup -verbose]} {
     error "constraints $file: check_setup found unconstrained or unclocked points"

@@ -18,10 +18,32 @@ set site [$tap getSite]
 set site_width [ord::dbu_to_microns [$site getWidth]]
 set row_height [ord::dbu_to_microns [$site getHeight]]
 
+# grid of the slice columns
+# The slice's signal pins lie on its own M5 tracks, so each slice must stand
+# a whole number of M5 pitches from the die's origin, or the router finds
+# no way into its pins. Slice positions are therefore rounded to a common
+# multiple of the site width and that pitch.
+set pin_layer ""
+foreach mterm [$slice getMTerms] {
+  if {[$mterm getSigType] ne "SIGNAL"} continue
+  foreach mpin [$mterm getMPins] {
+    foreach box [$mpin getGeometry] {
+      set pin_layer [$box getTechLayer]
+    }
+  }
+}
+set site_dbu [$site getWidth]
+set pitch_dbu [$pin_layer getPitchX]
+set multiple $site_dbu
+while {$multiple % $pitch_dbu != 0} {
+  incr multiple $site_dbu
+}
+set column_step [ord::dbu_to_microns $multiple]
+
 # die from the slice outline
 # Each figure is rounded up to whole sites across and whole rows up, so the
 # rows, the slices and the keep-out share one grid.
-set column [snap $::env(PORT_COLUMN) $site_width]
+set column [snap $::env(PORT_COLUMN) $column_step]
 set strip [snap $::env(STRIP) $row_height]
 
 set slice_x {}
@@ -29,7 +51,7 @@ set x $column
 foreach k {0 1 2 3} {
   lappend slice_x $x
   set east_edge [expr {$x + $slice_width}]
-  set x [snap [expr {$east_edge + $::env(CHANNEL)}] $site_width]
+  set x [snap [expr {$east_edge + $::env(CHANNEL)}] $column_step]
 }
 set die_width [snap [expr {$east_edge + $::env(PORT_COLUMN)}] $site_width]
 

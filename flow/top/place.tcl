@@ -6,9 +6,37 @@ set_routing_layers -signal $::env(SIGNAL_LAYERS) -clock $::env(CLOCK_LAYERS)
 # global placement, timed against the constraints
 global_placement -timing_driven -density $::env(PLACE_DENSITY)
 
-# electrical repair and legal placement
+source $::env(FLOW_DIR)/stitch.tcl
+
+# Every port gets its own buffer, and each buffer joins the region of the
+# register behind it, so it stands in the port column and not outside it.
+buffer_ports
+set block [ord::get_db_block]
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  if {$net eq "NULL"} continue
+  foreach iterm [$net getITerms] {
+    set buffer [$iterm getInst]
+    if {![string match BUF* [[$buffer getMaster] getName]] || [$buffer getGroup] ne "NULL"} continue
+    foreach pin [$buffer getITerms] {
+      if {[$pin getSigType] ne "SIGNAL" || [$pin getNet] in [list NULL $net]} continue
+      foreach neighbour [[$pin getNet] getITerms] {
+        set group [[$neighbour getInst] getGroup]
+        if {$group ne "NULL" && [$neighbour getInst] ne $buffer} {
+          $group addInst $buffer
+          break
+        }
+      }
+    }
+  }
+}
+
+# electrical repair, then setup repair with ideal clocks, because the load
+# and store lanes run some 330 um from the port columns to the far slices
+# and repair_design alone buffers them for slew and not for delay
 estimate_parasitics -placement
 repair_design
+repair_timing -setup
 detailed_placement
 improve_placement
 check_placement -verbose
@@ -17,6 +45,11 @@ check_placement -verbose
 global_connect
 check_power_grid -net VDD
 check_power_grid -net VSS
+
+# The chains are now in place, so the constraints are checked again.
+if {![check_setup -verbose -no_output_delay -multiple_clock -no_clock -unconstrained_endpoints -loops -generated_clocks -clock_gating]} {
+  error "check_setup found unconstrained or unclocked points after stitching"
+}
 
 save_stage 3_place
 write_verilog $::env(OUT_DIR)/3_place.v

@@ -1,4 +1,7 @@
-foreach lib $::env(LIBS) {
+# Repair after the tree loads the fast libraries beside the slow ones, and
+# define_scenes then times both modes at both corners in one session, so
+# that no repair of one mode undoes another's.
+foreach lib [concat $::env(LIBS) [expr {[info exists ::env(FAST_LIBS)] ? $::env(FAST_LIBS) : ""}]] {
   read_liberty $lib
 }
 set_dont_use $::env(DONT_USE)
@@ -19,17 +22,39 @@ proc read_design {} {
 # Any warning while the constraints are read stops the run, because a pattern
 # that matches nothing is only a warning to the timer. An input without a
 # delay passes only where an exception times its paths, as set_max_delay does
-# for the asynchronous resets.
+# for the asynchronous resets. Three notes of the timer are not about the
+# constraints, and pass: the fast corner's exclusive-or cells carry a
+# non-unate arc that the slow corner's lack, one net drives two pins of the
+# slice (ex_valid and rd0_en), which its Liberty view cannot relate, and with
+# two corners in a mode a command that names no scene takes the first.
 proc read_constraints {file} {
   utl::teeStringBegin
   read_sdc $file
   set messages [utl::teeStringEnd]
-  if {[regexp -line {^\[(WARNING|ERROR) STA-[0-9]+\].*$} $messages found]} {
-    error "constraints $file: $found"
+  foreach line [split $messages "\n"] {
+    if {[lsearch -exact $::env(MSG_NOTES) [lindex [regexp -inline {STA-[0-9]+} $line] 0]] >= 0} continue
+    if {[regexp {^\[(WARNING|ERROR) STA-[0-9]+\]} $line]} {
+      error "constraints $file: $line"
+    }
   }
-  if {![check_setup -verbose -no_output_delay -multiple_clock -no_clock -unconstrained_endpoints \
-        -loops -generated_clocks -clock_gating]} {
+  if {![check_setup -verbose -no_output_delay -multiple_clock -no_clock -loops -generated_clocks -clock_gating]} {
     error "constraints $file: check_setup found unconstrained or unclocked points"
+  }
+
+  # Once clocks are propagated the timer lists the unread inputs (op_bus[63]
+  # and reg_wdata[31:10]) as unconstrained endpoints. Those pass, and any
+  # other endpoint stops the run.
+  utl::teeStringBegin
+  check_setup -verbose -unconstrained_endpoints
+  set listed [utl::teeStringEnd]
+  foreach line [split $listed "\n"] {
+    if {![regexp {^\s+(\S+)$} $line -> endpoint]} {
+      continue
+    }
+    set term [[ord::get_db_block] findBTerm $endpoint]
+    if {$term eq "NULL" || [$term getIoType] ne "INPUT" || ([$term getNet] ne "NULL" && [llength [[$term getNet] getITerms]] > 0)} {
+      error "constraints $file: unconstrained endpoint $endpoint"
+    }
   }
   utl::teeStringBegin
   check_setup -verbose -no_input_delay
@@ -44,6 +69,22 @@ proc read_constraints {file} {
     }
     puts "input $port: no delay, timed by an exception"
   }
+}
+
+proc define_scenes {} {
+  set_mode func
+  set_mode shift
+  foreach mode {func shift} {
+    define_scene ${mode}_ss -mode $mode -liberty $::env(LIBS)
+    define_scene ${mode}_ff -mode $mode -liberty $::env(FAST_LIBS)
+  }
+}
+
+proc read_scenes {} {
+  set_mode func
+  read_constraints $::env(SDC)
+  set_mode shift
+  read_constraints $::env(SHIFT_SDC)
 }
 
 proc save_stage {name} {
@@ -83,4 +124,72 @@ proc bits {name low high} {
 
 proc microns {dbu} {
   format %.3f [ord::dbu_to_microns $dbu]
+}
+
+proc check_supply_pins {} {
+  set open 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    foreach iterm [$inst getITerms] {
+      if {[$iterm getSigType] in {POWER GROUND} && [$iterm getNet] eq "NULL"} {
+        incr open
+        if {$open <= 10} {
+          puts "open supply pin [$inst getName]/[[$iterm getMTerm] getName]"
+        }
+      }
+    }
+  }
+  if {$open} {
+    error "$open supply pins are not connected"
+  }
+}
+
+# clock arrival at a pin, midway between early and late
+proc clock_arrival {pin} {
+  expr {([get_property $pin arrival_min_rise] + [get_property $pin arrival_max_rise]) / 2.0}
+}
+
+# clock pins of the top's own edge-triggered registers of a clock
+proc register_clock_pins {clock} {
+  set pins {}
+  foreach pin [all_registers -clock $clock -clock_pins -edge_triggered] {
+    if {[get_property [get_cells -of_objects $pin] ref_name] eq "vrf_slice"} continue
+    lappend pins $pin
+  }
+  return $pins
+}
+
+proc mean {values} {
+  expr {[tcl::mathop::+ {*}$values] / double([llength $values])}
+}
+
+# Insertion delay of the slice from its Liberty view, midway between the
+# early and late clock tree paths, at the given clock slew.
+proc slice_insertion {lib slew} {
+  set file [open $lib]
+  set text [read $file]
+  close $file
+  set result {}
+  foreach type {min_clock_tree_path max_clock_tree_path} {
+    set pattern [string map [list TYPE $type] {timing_type : TYPE;\s*cell_rise\((\w+)\)\s*\{\s*values\("([^"]+)"\)}]
+    if {![regexp $pattern $text -> template values]} {
+      error "$lib has no $type"
+    }
+    set pattern [string map [list TEMPLATE $template] {lu_table_template\(TEMPLATE\)\s*\{[^\}]*index_1\("([^"]+)"\)}]
+    regexp $pattern $text -> index
+    set index [split $index ,]
+    set values [split $values ,]
+    set value [lindex $values end]
+    for {set i 1} {$i < [llength $index]} {incr i} {
+      if {$slew <= [lindex $index $i]} {
+        set x0 [lindex $index [expr {$i - 1}]]
+        set x1 [lindex $index $i]
+        set y0 [lindex $values [expr {$i - 1}]]
+        set y1 [lindex $values $i]
+        set value [expr {$y0 + ($y1 - $y0) * ($slew - $x0) / ($x1 - $x0)}]
+        break
+      }
+    }
+    lappend result $value
+  }
+  mean $result
 }

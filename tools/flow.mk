@@ -11,6 +11,7 @@ PNR_FLAGS := -no_init -no_splash -exit -threads $(THREADS)
 DRAW_FLAGS := -no_init -no_splash -exit -threads $(THREADS)
 EQUIVALENCE := tools/equivalence.sh
 EQCHECK_WALL := 3600
+SIMULATE := tools/simulate.sh
 
 # kit
 PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7

@@ -1,0 +1,90 @@
+VERIFY_DIR := build/verify
+VERIFY_THREADS := 4
+VERIFY_PNR_FLAGS = $(patsubst $(THREADS),$(VERIFY_THREADS),$(PNR_FLAGS))
+VERIFY_SIM = env SIM_THREADS=$(VERIFY_THREADS) CELL_MODELS="$(CELL_MODELS)" $(SIMULATE)
+
+# the kit's cell models, read where they lie
+CELL_MODEL_DIR := $(PLATFORM_DIR)/verilog/stdcell
+CELL_MODELS := $(foreach group,AO_RVT_TT_201020 INVBUF_RVT_TT_201020 OA_RVT_TT_201020 SEQ_RVT_TT_220101 SIMPLE_RVT_TT_201020,\
+  $(CELL_MODEL_DIR)/asap7sc7p5t_$(group).v)
+
+.PHONY: verify scan-shift-slice scan-shift-top check-scan-shift-fault reset-rtl reset-netlist check-reset-fault
+
+verify: scan-shift-slice scan-shift-top check-scan-shift-fault reset-rtl reset-netlist check-reset-fault
+
+# final netlists of both levels, written from the filled databases
+$(VERIFY_DIR)/vrf_slice.v: $(SLICE_DIR)/5_3_fill.odb flow/scan_shift/netlist.tcl
+	mkdir -p $(VERIFY_DIR)
+	env IN_DB=$< NETLIST_OUT=$@ $(PNR) $(VERIFY_PNR_FLAGS) flow/scan_shift/netlist.tcl \
+	  > $(VERIFY_DIR)/netlist_slice.log 2>&1 || { rm -f $@; tail -20 $(VERIFY_DIR)/netlist_slice.log; exit 1; }
+
+$(VERIFY_DIR)/vrf_top.v: $(TOP_DIR)/5_3_fill.odb flow/scan_shift/netlist.tcl
+	mkdir -p $(VERIFY_DIR)
+	env IN_DB=$< NETLIST_OUT=$@ $(PNR) $(VERIFY_PNR_FLAGS) flow/scan_shift/netlist.tcl \
+	  > $(VERIFY_DIR)/netlist_top.log 2>&1 || { rm -f $@; tail -20 $(VERIFY_DIR)/netlist_top.log; exit 1; }
+
+VERIFY_NETLISTS := $(VERIFY_DIR)/vrf_top.v $(VERIFY_DIR)/vrf_slice.v $(VERIFY_DIR)/cell_variants.v
+
+$(VERIFY_DIR)/cell_variants.v: $(VERIFY_DIR)/vrf_slice.v $(VERIFY_DIR)/vrf_top.v flow/scan_shift/cell_variants.py
+	python3 flow/scan_shift/cell_variants.py --models $(CELL_MODELS) \
+	  --netlist $(VERIFY_DIR)/vrf_slice.v $(VERIFY_DIR)/vrf_top.v --out $@
+
+# chains traced in the netlists, held to the lengths of the floorplan checks
+SLICE_FLOORPLAN_LOG := $(SLICE_DIR)/check_floorplan.log
+TOP_FLOORPLAN_LOG := $(TOP_DIR)/check_floorplan.log
+
+$(VERIFY_DIR)/slice.plusargs: $(VERIFY_DIR)/vrf_slice.v flow/scan_shift/trace_chains.py FORCE
+	python3 flow/scan_shift/trace_chains.py --netlist $< --top vrf_slice --chains 2 \
+	  --floorplan-log $(SLICE_FLOORPLAN_LOG) --plusargs $@ --report $(VERIFY_DIR)/slice.chains
+
+$(VERIFY_DIR)/top.plusargs: $(VERIFY_DIR)/vrf_slice.v $(VERIFY_DIR)/vrf_top.v flow/scan_shift/trace_chains.py FORCE
+	python3 flow/scan_shift/trace_chains.py --netlist $(VERIFY_DIR)/vrf_slice.v $(VERIFY_DIR)/vrf_top.v \
+	  --top vrf_top --chains 18 --block vrf_slice:2:$(SLICE_FLOORPLAN_LOG) \
+	  --floorplan-log $(TOP_FLOORPLAN_LOG) --plusargs $@ --report $(VERIFY_DIR)/top.chains
+
+# scan shift through every chain
+SCAN_SHIFT_TB := flow/scan_shift/scan_shift_tb.sv
+
+scan-shift-slice: $(VERIFY_DIR)/slice.plusargs $(VERIFY_DIR)/cell_variants.v
+	$(VERIFY_SIM) scan-shift-slice $(VERIFY_DIR)/scan_shift_slice.log scan_shift_tb --gates --args $< \
+	  $(SCAN_SHIFT_TB) $(VERIFY_DIR)/vrf_slice.v $(VERIFY_DIR)/cell_variants.v
+
+scan-shift-top: $(VERIFY_DIR)/top.plusargs $(VERIFY_NETLISTS)
+	$(VERIFY_SIM) scan-shift-top $(VERIFY_DIR)/scan_shift_top.log scan_shift_tb --gates --define SHIFT_TOP --args $< \
+	  $(SCAN_SHIFT_TB) $(VERIFY_NETLISTS)
+
+# The shift must fail on a slice whose scan flop 1000 has its enable tied
+# low, although the chain's wiring still traces.
+SCAN_FAULT_DIR := $(VERIFY_DIR)/faults/scan_enable_cut
+
+check-scan-shift-fault: $(VERIFY_DIR)/vrf_slice.v $(VERIFY_DIR)/cell_variants.v
+	rm -rf $(SCAN_FAULT_DIR) && mkdir -p $(SCAN_FAULT_DIR)
+	python3 tests/cases/scan_enable_cut.py $(VERIFY_DIR)/vrf_slice.v $(SCAN_FAULT_DIR)/vrf_slice.v 1000
+	python3 flow/scan_shift/trace_chains.py --netlist $(SCAN_FAULT_DIR)/vrf_slice.v --top vrf_slice --chains 2 \
+	  --floorplan-log $(SLICE_FLOORPLAN_LOG) --plusargs $(SCAN_FAULT_DIR)/slice.plusargs \
+	  --report $(SCAN_FAULT_DIR)/slice.chains
+	! $(VERIFY_SIM) scan-shift-fault $(SCAN_FAULT_DIR)/scan_shift.log scan_shift_tb --gates \
+	  --args $(SCAN_FAULT_DIR)/slice.plusargs $(SCAN_SHIFT_TB) $(SCAN_FAULT_DIR)/vrf_slice.v $(VERIFY_DIR)/cell_variants.v
+	grep "^FAIL scan shift: " $(SCAN_FAULT_DIR)/scan_shift.log
+
+# four-state reset of the top from an unknown start
+RESET_TB := tests/reset/vrf_reset_tb.sv
+
+reset-rtl: $(TOP_RTL) $(RESET_TB)
+	mkdir -p $(VERIFY_DIR)
+	$(VERIFY_SIM) reset-rtl $(VERIFY_DIR)/reset_rtl.log vrf_reset_tb $(RESET_TB) $(TOP_RTL)
+
+reset-netlist: $(VERIFY_NETLISTS) $(RESET_TB)
+	$(VERIFY_SIM) reset-netlist $(VERIFY_DIR)/reset_netlist.log vrf_reset_tb --gates $(RESET_TB) $(VERIFY_NETLISTS)
+
+# The same run must fail on a copy of the RTL whose st_valid register has
+# lost its reset.
+RESET_FAULT_DIR := $(VERIFY_DIR)/faults/st_valid_unreset
+
+check-reset-fault: $(TOP_RTL) $(RESET_TB) tests/cases/reset_st_valid_unreset.patch
+	rm -rf $(RESET_FAULT_DIR) && mkdir -p $(RESET_FAULT_DIR)
+	cp -r rtl $(RESET_FAULT_DIR)/rtl
+	patch -d $(RESET_FAULT_DIR) -p1 < tests/cases/reset_st_valid_unreset.patch
+	! $(VERIFY_SIM) reset-fault $(RESET_FAULT_DIR)/reset.log vrf_reset_tb $(RESET_TB) \
+	  $(addprefix $(RESET_FAULT_DIR)/,$(TOP_RTL))
+	grep "^FAIL reset: " $(RESET_FAULT_DIR)/reset.log

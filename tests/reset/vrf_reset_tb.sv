@@ -1,0 +1,237 @@
+`timescale 1ns/1ps
+
+// Register file contents are not reset, so every register that an
+// operation reads here is loaded first.
+module vrf_reset_tb;
+
+  localparam int IDLE_CYCLES = 300;
+  localparam int ACK_TIMEOUT = 20;
+
+  logic clk = 1'b0;
+  logic rst_n = 1'b1;
+  logic [63:0] op_bus = '0;
+  logic ld_valid = 1'b0;
+  logic [255:0] ld_data = '0;
+  logic st_valid;
+  logic [255:0] st_data;
+  logic retry_req;
+  logic [7:0] retry_tag;
+  logic retry_st_req;
+  logic [7:0] retry_st_tag;
+  logic clk_reg = 1'b0;
+  logic rst_reg_n = 1'b1;
+  logic reg_req = 1'b0;
+  logic reg_we = 1'b0;
+  logic [7:0] reg_addr = '0;
+  logic [31:0] reg_wdata = '0;
+  logic reg_ack;
+  logic [31:0] reg_rdata;
+  logic scan_en = 1'b0;
+  logic scan_mode = 1'b0;
+  logic [17:0] scan_in = '0;
+  logic [17:0] scan_out;
+
+  vrf_top dut (.*);
+
+  // 1.2 GHz core clock, 100 MHz register clock on its own phase
+  always begin
+    #0.416 clk = 1'b1;
+    #0.417 clk = 1'b0;
+  end
+
+  initial begin
+    #3.1;
+    forever #5 clk_reg = ~clk_reg;
+  end
+
+  int failures = 0;
+  int core_samples = 0;
+  int port_samples = 0;
+  bit core_checked = 0;
+  bit port_checked = 0;
+  int stores_seen = 0;
+  bit [255:0] store_expected;
+
+  task automatic fail(input string message);
+    if (failures < 10)
+      $display("error at %0.3f ns: %s", $realtime, message);
+    failures++;
+  endtask
+
+  // control outputs at every core edge once the core reset has acted
+  always @(negedge clk) begin
+    if (core_checked) begin
+      core_samples++;
+      if ($isunknown({st_valid, retry_req, retry_tag, retry_st_req, retry_st_tag}))
+        fail($sformatf("st_valid %b retry_req %b retry_tag %h retry_st_req %b retry_st_tag %h",
+                       st_valid, retry_req, retry_tag, retry_st_req, retry_st_tag));
+      if (st_valid === 1'b1) begin
+        stores_seen++;
+        if (st_data !== store_expected)
+          fail($sformatf("st_data %h, expected %h", st_data, store_expected));
+      end
+      if (retry_req === 1'b1 || retry_st_req === 1'b1)
+        fail("retry requested with no injection armed");
+    end
+  end
+
+  // register port outputs at every register edge once its reset has acted
+  always @(negedge clk_reg) begin
+    if (port_checked) begin
+      port_samples++;
+      if ($isunknown({reg_ack, reg_rdata}))
+        fail($sformatf("reg_ack %b reg_rdata %h", reg_ack, reg_rdata));
+    end
+  end
+
+  task automatic transfer(input bit write, input bit [7:0] address, input bit [31:0] data,
+                          output bit [31:0] read_data);
+    int cycles;
+    @(negedge clk_reg);
+    reg_we = write;
+    reg_addr = address;
+    reg_wdata = data;
+    reg_req = 1'b1;
+    cycles = 0;
+    do begin
+      @(negedge clk_reg);
+      cycles++;
+    end while (reg_ack !== 1'b1 && cycles < ACK_TIMEOUT);
+    if (reg_ack !== 1'b1)
+      fail($sformatf("no reg_ack for address %h", address));
+    read_data = reg_rdata;
+    reg_req = 1'b0;
+    cycles = 0;
+    do begin
+      @(negedge clk_reg);
+      cycles++;
+    end while (reg_ack !== 1'b0 && cycles < ACK_TIMEOUT);
+    if (reg_ack !== 1'b0)
+      fail($sformatf("reg_ack held after address %h", address));
+    reg_we = 1'b0;
+    reg_addr = '0;
+    reg_wdata = '0;
+  endtask
+
+  task automatic check_read(input bit [7:0] address, input bit [31:0] mask, input bit [31:0] expected);
+    bit [31:0] data;
+    transfer(1'b0, address, '0, data);
+    if ((data & mask) !== expected)
+      fail($sformatf("register %h read %h, expected %h under mask %h", address, data, expected, mask));
+  endtask
+
+  task automatic write_register(input bit [7:0] address, input bit [31:0] data);
+    bit [31:0] ignored;
+    transfer(1'b1, address, data, ignored);
+  endtask
+
+  // one operation word for one core cycle
+  task automatic issue(input bit [63:0] word, input bit load_valid, input bit [255:0] load_data);
+    @(negedge clk);
+    op_bus = word;
+    ld_valid = load_valid;
+    ld_data = load_data;
+    @(negedge clk);
+    op_bus = '0;
+    ld_valid = 1'b0;
+    ld_data = '0;
+  endtask
+
+  function automatic bit [63:0] load_word(input bit [6:0] register);
+    bit [63:0] word = '0;
+    word[39] = 1'b1;
+    word[46:40] = register;
+    return word;
+  endfunction
+
+  function automatic bit [63:0] permute_word(input bit [6:0] source, input bit [6:0] index,
+                                             input bit [6:0] destination, input bit [7:0] tag);
+    bit [63:0] word = '0;
+    word[0] = 1'b1;
+    word[10:4] = source;
+    word[17:11] = index;
+    word[24:18] = destination;
+    word[38:31] = tag;
+    return word;
+  endfunction
+
+  function automatic bit [63:0] store_word(input bit [6:0] register, input bit [7:0] tag);
+    bit [63:0] word = '0;
+    word[47] = 1'b1;
+    word[54:48] = register;
+    word[62:55] = tag;
+    return word;
+  endfunction
+
+  initial begin
+    bit [255:0] data;
+    bit [255:0] index;
+
+    // Both resets fall 100 ps after time 0, before the first edge of either
+    // clock, so no idle input has yet reached a flop. rst_n is low for one
+    // clk period, from between E0 and E1 to between E1 and E2, and the
+    // control outputs are defined from E3 on. rst_reg_n is low for one
+    // clk_reg period, and reg_ack and reg_rdata are defined from the first
+    // clk_reg edge after it falls.
+    #0.1;
+    rst_n = 1'b0;
+    rst_reg_n = 1'b0;
+    fork
+      #0.833 rst_n = 1'b1;
+      #10 rst_reg_n = 1'b1;
+      begin
+        @(posedge clk_reg);
+        port_checked = 1;
+      end
+      begin
+        repeat (2) @(posedge clk);
+        @(negedge clk);
+        $display("after E2: st_valid %b retry_req %b retry_st_req %b", st_valid, retry_req, retry_st_req);
+        @(posedge clk);
+        core_checked = 1;
+      end
+    join
+
+    repeat (IDLE_CYCLES) @(posedge clk);
+
+    // register port
+    check_read(8'h00, 32'hffff_ff00, 32'h5652_0100);
+    check_read(8'h01, 32'hffff_ffff, 32'h0);
+    write_register(8'h01, 32'h0000_02a5);
+    check_read(8'h01, 32'hffff_ffff, 32'h0000_02a5);
+    write_register(8'h01, 32'h0);
+    check_read(8'h01, 32'hffff_ffff, 32'h0);
+    write_register(8'h04, 32'h0000_01c3);
+    check_read(8'h04, 32'hffff_ffff, 32'h0000_01c3);
+    write_register(8'h04, 32'h0);
+    check_read(8'h08, 32'hffff_ffff, 32'h0);
+    check_read(8'h10, 32'hffff_ffff, 32'h0);
+
+    // load two registers, permute them into a third and store it
+    for (int byte_index = 0; byte_index < 32; byte_index++) begin
+      data[8 * byte_index +: 8] = 8'(37 * byte_index + 11);
+      index[8 * byte_index +: 8] = 8'(31 - byte_index);
+    end
+    for (int byte_index = 0; byte_index < 32; byte_index++)
+      store_expected[8 * byte_index +: 8] = data[8 * (31 - byte_index) +: 8];
+    issue(load_word(7'd5), 1'b1, data);
+    issue(load_word(7'd6), 1'b1, index);
+    repeat (2) @(posedge clk);
+    issue(permute_word(7'd5, 7'd6, 7'd7, 8'h3c), 1'b0, '0);
+    repeat (8) @(posedge clk);
+    issue(store_word(7'd7, 8'h5a), 1'b0, '0);
+    repeat (20) @(posedge clk);
+    if (stores_seen != 1)
+      fail($sformatf("%0d stores seen, expected 1", stores_seen));
+
+    if (failures > 0 || core_samples == 0 || port_samples == 0) begin
+      $display("FAIL reset: %0d errors in %0d core and %0d register port samples", failures, core_samples,
+               port_samples);
+      $fatal(1);
+    end
+    $display("PASS reset: control outputs known at %0d core and %0d register port edges", core_samples,
+             port_samples);
+    $finish;
+  end
+
+endmodule

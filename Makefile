@@ -40,3 +40,5 @@ synth-top: $(TOP_SYNTH_DIR)/vrf_top.v
 # continuous integration, the README's test command
 ci:
 	tests/ci.sh
+-include flow/verify.mk
+-include flow/power.mk

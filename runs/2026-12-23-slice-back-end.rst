@@ -3,7 +3,7 @@ Slice back end to GDS
 
 The placed slice (80 entries) was taken through the clock tree, timing repair, global and detailed routing, the antenna check, filler cells and the GDS merge with ``make gds-slice``, and its views for the top were written again from the routed database with ``make views-slice``.
 Every stage after the tree was judged in four sessions of its own (``func`` and ``shift``, each at SS and at FF with only that corner loaded), on the placement estimate before routing, on the global routes after global routing, and on extracted parasitics after detailed routing.
-The layout was then read by the sign-off command in layout and timing groups, and once whole.
+The layout was then read by the sign-off command, first in its layout, timing and deck groups and then whole, twice.
 
 Clock tree
 ----------
@@ -37,7 +37,7 @@ Two other trees were built and thrown away, because neither came nearer the budg
      - 49 ps
 
 The LVT tree saves about 20 ps for twice the buffers and their leakage.
-The routed slice's insertion delay of 188 ps at SS therefore replaces the 150 ps budget, and the top's tree target moves by the same 38 ps.
+The routed slice's insertion delay, 186 ps at SS by the sign-off command's extraction and 188 ps by the flow's own, therefore replaces the 150 ps budget, and the top's tree target moves by about 36 ps.
 
 Timing repair
 -------------
@@ -117,26 +117,59 @@ Cells exclude the 812 taps, so the routed slice holds 16,230 placed instances.
 Global routing on M2 to M6 left no overflow, at 23% of the routing resources with the fullest area at 92%, and detailed routing ended with no violation.
 The SLVT share is 1.2% of the cells.
 
-The sign-off command's layout, timing and deck groups on this layout, before and after the slew margin:
+Sign-off
+--------
+
+The sign-off command first read the layout with its layout, timing and deck groups alone, which found the slew misses above.
+After the slew margin its electrical, slack and clock checks passed on their own, and the first whole run then failed on four checks.
+
+* ``structure`` found ``scan_mode`` unread. The slice has no reset synchronizer or clock mux for scan mode to bypass, and the port stays because the interface specification gives every slice the scan controls, so the slice's configuration lists it as an allowed unread input with that reason.
+* ``coverage`` (89.0% of lines, 70% of branches) and ``mutants`` (20 of 30 caught) ran the workload alone, which has no shifts. The bench's eleven runs were named in the slice's design description while that run went on.
+* ``record`` had no row yet, and the next run wrote it.
+
+The second whole run, ``signoff run signoff/vrf_slice.toml -j 8 --record``, ended with SIGNOFF PASS:
 
 .. list-table::
    :header-rows: 1
 
-   * - check
-     - before
-     - after
+   * - figure
+     - first layout and timing run
+     - final whole run
    * - electrical
      - 14 slew misses at SS in each mode
      - pass
    * - setup slack, worst over modes and corners
      - +38.0 ps
-     - +44.4 ps
+     - +44.4 ps (``func`` at SS)
    * - hold slack, worst over modes and corners
      - +13.1 ps
-     - +11.4 ps
-   * - clocks, placement, grid, routing, drc, lvs, power, ir
-     - pass
-     - pass in the whole run
+     - +11.4 ps (at FF, both modes)
+   * - clock latency at SS, mean
+     -
+     - 186.4 ps
+   * - clock skew between the tree's ends
+     -
+     - 12.1 ps
+   * - port register skew from the mean
+     -
+     - 7.6 ps
+   * - clock pin slew at TT
+     -
+     - 28.9 ps
+   * - power of the workload at TT
+     - 5.06 mW
+     - 5.06 mW
+   * - static drop
+     -
+     - 0.27% (1.9 mV), against the slice's share of 0.4%
+   * - router violations, drc markers judged
+     - 0, 0
+     - 0, 0
+   * - placed cells, utilization
+     - 15,435, 53.6%
+     - 15,418, 53.6%
+
+One mutant survived in the final run, with ``rst_d`` stuck at 0 in the reset of ``ex_valid_r``, which the bars of the check allow. It still wants a better test.
 
 Not checked
 -----------

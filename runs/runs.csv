@@ -15,3 +15,8 @@ top-route,uncommitted,top routed and filled (extracted),5.1,0.0,11.1,0,0,2629.3,
 2026-12-23-slice-back-end,uncommitted,slice repair after the tree (placement estimate),26.9,0.0,14.7,,,2788.4,15261,194.6,52.2,53.3
 2026-12-23-slice-back-end,uncommitted,slice global route,33.4,0.0,15.0,0,,2805.6,15418,199.5,53.2,53.6
 2026-12-23-slice-back-end,uncommitted,slice routed and filled (extracted),36.3,0.0,12.2,0,0,2805.6,15418,187.6,50.5,53.6
+top-regions,uncommitted,top placement with port columns kept (ideal clocks),-112.1,-236.8,6.9 (ideal),,,2710.3,18776,,,
+top-regions,uncommitted,top clock tree (placement estimate),-180.7,-1351.1,-54.5,,,2525.2,18989,505.9,19.7,
+top-regions,uncommitted,top repair after the tree (placement estimate),47.6,0.0,5.6,,,2710.8,20671,,,
+top-regions,uncommitted,top global route,36.0,0.0,8.8,0,,2762.2,21226,,,
+top-regions,uncommitted,top routed and filled (extracted),6.7,0.0,7.8,0,0,2757.0,21722,,,

@@ -29,8 +29,8 @@ reason = "scan flops are swapped in after the floorplan and stitched after the f
 [[crossing]]
 scheme = "other"
 modes = ["shift"]
-from = ["rst_n", "rst_reg_n", "scan_en"]
-reason = "in shift the reset synchronizers pass the pins straight through and the tester drives clk and clk_reg in phase, so resets and scan_en are held by the tester"
+from = ["rst_n", "rst_reg_n"]
+reason = "in shift the reset synchronizers pass the reset pins straight through, and the tester holds them"
 
 [[crossing]]
 scheme = "reset"
@@ -107,3 +107,13 @@ sources.VSS = [
   ["M9", 224.906, 214.210],
   ["M9", 324.906, 214.210],
 ]
+
+[[allow]]
+what = "latch"
+names = ["scan_lockup_17"]
+reason = "lockup latch where chain 17 passes from the clk_reg flops to the clk flops"
+
+[[allow]]
+what = "unread_input"
+names = ["op_bus[63]", "reg_wdata[10]", "reg_wdata[11]", "reg_wdata[12]", "reg_wdata[13]", "reg_wdata[14]", "reg_wdata[15]", "reg_wdata[16]", "reg_wdata[17]", "reg_wdata[18]", "reg_wdata[19]", "reg_wdata[20]", "reg_wdata[21]", "reg_wdata[22]", "reg_wdata[23]", "reg_wdata[24]", "reg_wdata[25]", "reg_wdata[26]", "reg_wdata[27]", "reg_wdata[28]", "reg_wdata[29]", "reg_wdata[30]", "reg_wdata[31]"]
+reason = "op_bus bit 63 is reserved, and no register field lies above bit 9 of the write data"

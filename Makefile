@@ -8,7 +8,7 @@ TOP_RTL := $(SLICE_RTL) rtl/vrf_sync2.sv rtl/vrf_reset_sync.sv rtl/vrf_reset_dis
   rtl/vrf_xbar.sv rtl/vrf_store_path.sv rtl/vrf_collector.sv rtl/vrf_regbank.sv rtl/vrf_regport.sv \
   rtl/vrf_top.sv
 
-.PHONY: all synth-top ci FORCE
+.PHONY: all synth-top ci signoff FORCE
 all: place-slice
 
 FORCE:
@@ -40,5 +40,9 @@ synth-top: $(TOP_SYNTH_DIR)/vrf_top.v
 # continuous integration, the README's test command
 ci:
 	tests/ci.sh
+
+# every level from its sources to GDS, sign-off and the project's own checks
+signoff:
+	tests/signoff.sh
 -include flow/verify.mk
 -include flow/power.mk

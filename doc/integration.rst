@@ -4,11 +4,65 @@ Nooksack-VRF integration notes
 Nooksack-VRF is delivered as the hard block ``vrf_top``, which contains eight placed copies of the hard block ``vrf_slice``.
 One copy is placed in each core at the core's hottest spot, with its ports as the interface specification lists them and its pins on the sides given in the design plan, section Floorplan.
 
+Outline and pins
+----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - ``vrf_top``
+     - ``vrf_slice``, inside it
+   * - outline
+     - 349.812 um by 228.420 um (79,904 um²)
+     - 74.574 um by 75.060 um
+   * - core
+     - the whole outline
+     - 72.414 um by 72.900 um
+   * - signal pins
+     - 713, on the west, east and south edges
+     - 251 on M5, 173 on the spine edge and 78 on the outer edge
+   * - supply
+     - M9 landings under the core bumps
+     - M6 straps, 0.288 um wide at a pitch of 5.4 um
+   * - signal routing
+     - M2 to M7, with the slices crossed on M7 only
+     - M2 to M6, with M1 to M6 closed in its LEF
+   * - run record
+     - Top routing and layout stream
+     - Slice first placement and Slice back end to GDS
+
+The north edge of ``vrf_top`` has no pins.
+
+.. list-table::
+   :header-rows: 1
+
+   * - edge
+     - layer
+     - pins
+     - place along the edge
+   * - west
+     - M4
+     - 323
+     - ``clk`` fixed on the spine's centre line (y = 114.2 um), ``rst_n``, ``op_bus`` and ``ld_valid`` within the spine (y = 89.100 um to 139.320 um), ``ld_data[127:0]`` south of it and ``ld_data[255:128]`` north of it
+   * - east
+     - M4
+     - 275
+     - ``st_valid`` and the retry outputs within the spine, ``st_data[127:0]`` south of it and ``st_data[255:128]`` north of it
+   * - south
+     - M3
+     - 115
+     - the scan pins of each column's four chains under the channel east of that column (the east port column for the last), the register port under the west half of slice 2, and ``scan_en``, ``scan_mode`` and chains 16 and 17 under the east half of slice 1
+
+The floorplan check finds every pin on its planned edge and none above M7 (run record Top routing and layout stream).
+The south pins are on M3 because the block's own M5 straps run out to the die edge there.
+
 Hand-off views
 --------------
 
 The Makefile builds every view of both levels from a clean checkout.
 Until the full build signs off at both levels, the README says so and names the database that the views come from.
+The slice signs off (run record Slice back end to GDS), and the top's sign-off on its final layout is open.
 
 .. list-table::
    :header-rows: 1
@@ -46,9 +100,12 @@ Clocks and resets
 
 ``clk`` enters on the west edge at the spine and is driven from one point.
 The block carries it to the centre of its spine and balances its own tree, and the top's Liberty model gives the resulting insertion delay.
+On the routed top the flow reads a mean ``clk`` latency of 478.7 ps at SS and 265.0 ps at FF at the top's registers, and a mean ``clk_reg`` latency of 455.1 ps at SS (reports of the run in record Top routing and layout stream).
+Sign-off read 483.0 ps for ``clk`` and 457.4 ps for ``clk_reg`` at SS on the earlier layout of its first whole run, and its figures for the final layout are open.
 ``clk_reg`` enters on the south edge and is asynchronous to ``clk`` in functional operation.
 In scan shift the tester drives both clocks in phase at 100 MHz.
 The port budgets that the block's constraints assume are tabled in the design plan, section Budgets, with a ``BUFx4_ASAP7_75t_R`` driving each input and 4 fF on each output.
+The scan pins are timed in functional operation at 100 ps outside, and they carry no data there.
 
 ``rst_n`` and ``rst_reg_n`` are active low, may be asserted asynchronously and are synchronized inside the block.
 Each may be asserted alone, and each must meet the minimum length that the interface specification gives in section Resets, together with the first edge at which the block accepts an operation.
@@ -59,7 +116,8 @@ Scan
 The scan pins (``scan_en``, ``scan_mode``, ``scan_in[17:0]`` and ``scan_out[17:0]``) are on the south edge.
 The 18 chains shift together.
 Chains 2k and 2k+1 pass through slice k, and chains 16 and 17 through the top, which has a lockup latch where its chain moves from ``clk_reg`` flops to ``clk`` flops.
-A slice chain holds about 1,600 flops and a top chain about 1,000 (estimate, to be replaced by the chain lengths of the first stitched run).
+Chains 0 to 15 hold 1,824 scan flops each and chains 16 and 17 hold 978 each, and every chain passes its data true, with no net inversion (run record Scan shift and reset simulation).
+A full load therefore takes 1,824 shift cycles.
 ``scan_mode`` must be 1 for test and 0 in functional operation, and with it set the reset pins act directly on the logic.
 Synchronizer flops are in no chain.
 
@@ -75,9 +133,45 @@ Keep-out and power
 ------------------
 
 A 20 um square in the spine, one bump pitch east of the die's centre line, is kept out for the core's process and thermal monitor.
+It spans 214.906 um to 234.906 um in x and 104.210 um to 124.210 um in y from the block's lower left corner.
 It contains no core cells, no core straps below M8 and no core routing on M1 to M7, and the LEF leaves those layers open there for the monitor.
-The bump above the keep-out belongs to the monitor and its own quiet supply, and must not be tied to the core supply.
+The bump above the keep-out, at (224.906 um, 114.210 um), belongs to the monitor and its own quiet supply, and must not be tied to the core supply.
 Every other bump over the block is a core supply bump on a 50 um VDD and VSS checkerboard that lands on M9, as the bump assignment lists.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - value
+   * - bump sites over the block
+     - 35, in columns at x = 24.906 um plus multiples of 50 um and rows at y = 14.210 um plus multiples of 50 um
+   * - core bumps
+     - 17 VDD and 17 VSS, VSS at the site in the south-west corner and the checkerboard from there
+   * - monitor bump
+     - 1, at (224.906 um, 114.210 um)
+   * - landing under each core bump
+     - 1.6 um by 30 um on M9, cut back to 1 um inside the die edge where needed
+
+The power and drop figures below are from the workload run at TT.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - ``vrf_slice``
+     - ``vrf_top``
+   * - power
+     - 5.06 mW
+     - 52.0 mW, the eight slices included, on the earlier layout of the top's first whole sign-off run
+   * - static drop at that power
+     - 0.27%, within the slice's share of 0.4%
+     - 1.19% on VSS against 1.1% on that layout, which failed, and open on the final layout
+   * - drop at 1.25 times the all-gates-open power
+     - open
+     - open
+   * - run record
+     - Slice back end to GDS
+     - Top routing and layout stream
 
 Issue rules
 -----------

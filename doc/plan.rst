@@ -124,22 +124,29 @@ Latency and throughput
      - design
      - requirement
      - measured by
+     - measured
    * - permute latency, acceptance to W1 write
      - 6 cycles
      - at most 8
      - ``FIGURE permute_latency`` of the bench
+     - 6 cycles
    * - retry latency, failing writeback to ``retry_req``
      - 2 cycles
      - at most 3
      - ``FIGURE retry_latency`` of the bench
+     - 2 cycles
    * - throughput
      - one execute, one load write and one store read per cycle
      - 3.0 sub-operations per cycle
      - ``FIGURE ops_per_cycle`` of the workload run
+     - 3.000
+
+The measured figures are from the bench on the RTL (run record Bench, coverage and mutants at the top), and the whole sign-off runs of both levels read the same values.
 
 The two spare cycles of the permute and the one of the retry are held back for a wire stage.
 They are spent only when a placed run shows a stage that cannot close, and that run's record gives the failing paths.
 Spending one changes the latencies in the interface specification and the spacing that the issue logic applies.
+No placed or routed run has needed one, so none is spent (see Budgets).
 
 Clocks
 ------
@@ -173,16 +180,52 @@ In ``shift`` the constraints set ``scan_mode`` to 1 and leave ``scan_en`` free, 
 Clock distribution
 ~~~~~~~~~~~~~~~~~~
 
-``clk`` enters on the west edge at the spine and is carried without loads to the centre of the spine.
-From there a balanced tree with matched column taps feeds the eight slice clock pins and the top's registers.
-The slice's internal insertion delay is budgeted at 150 ps at SS (estimate, to be replaced by the slice's routed insertion delay from its first routed run).
-The top's own registers, port registers included, are balanced to one latency that is later than the slice clock pins by the same 150 ps, to keep the skew small on paths between the spine and the slices.
+``clk`` enters on the west edge at the spine and is carried without loads to the centre of the spine, through four ``BUFx12f`` trunk buffers 43 um apart.
+From there an H of matched arms feeds one tap in the middle of each column of slices, and the tree below each tap feeds the slice clock pins and the top's registers.
+The bar of the H runs 4 um below the keep-out, so no arm passes round it (run record Top clock tree and repair).
+
+The slice's internal insertion delay was budgeted at 150 ps at SS.
+The routed slice measures 186 ps at SS by sign-off's extraction and 188 ps by the flow's own, and this replaces the budget (run record Slice back end to GDS).
+The clock gate and the leaf buffer behind it take about 70 ps of it.
+An LVT tree would save about 20 ps for twice the buffers and their leakage, so the RVT tree was kept.
+
+The top's own registers, port registers included, are balanced to one latency that is later than the slice clock pins by the slice's insertion delay, to keep the skew small on paths between the spine and the slices.
+The tree reads that delay from the slice's SS Liberty view, as the midpoint of its early and late clock tree paths at the slew seen at the pins (172.2 ps), so the top's target follows the slice whenever the slice's views are written again (run record Top clock tree and repair).
+No delay cell was put at the slice pins, because one would overshoot by 39.9 ps.
 A trunk fed from the west end would spread the column taps by about 145 ps and put the east port registers up to 195 ps after the west ones at SS (review finding R8).
 The sign-off clocks check holds registers on port paths near their mean arrival (for ASAP7, 5% of the period or 30 ps), and the tree is built to keep them within 30 ps.
 
+``clk_reg`` has its own tree of 58 sinks from the south edge.
+In ``shift`` both clocks are timed as one, so its root is delayed by 15 ``BUFx2`` cells to bring it within about 50 ps of the core registers.
+It is not matched fully, because a full match put hold cells on ``scan_in[17]``, whose first flop is on ``clk_reg``, and broke that pin's functional budget (run record Top clock tree and repair).
+
 Neither level's own timing shows the skew between slice registers and top registers, because the top is timed against the slice's Liberty model.
 Flat timing across both levels measures it and is run on every routed top.
-If the slice's routed insertion delay moves from 150 ps, the top's tree target moves with it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure, at SS
+     - measured
+     - run record
+   * - slice insertion delay, mean at the registers
+     - 186.4 ps (sign-off), 187.6 ps (flow)
+     - Slice back end to GDS
+   * - slice skew between the tree's ends
+     - 12.1 ps (sign-off)
+     - Slice back end to GDS
+   * - top registers' mean after the slice pins plus the slice's insertion delay
+     - 5.2 ps (flow, routed)
+     - Top routing and layout stream
+   * - top registers' mean after the slice registers' mean, flat timing
+     - 6.5 ps (0.5 ps at FF)
+     - Top routing and layout stream
+   * - largest distance of a port register from the mean
+     - 9.3 ps (flow, routed)
+     - Top routing and layout stream
+   * - port register skew, sign-off clocks check
+     - 14.7 ps, limit 41.7 ps, on the layout whose port registers were out of their columns
+     - the top's first whole sign-off run, in Top routing and layout stream
 
 Resets
 ------
@@ -210,53 +253,121 @@ The top chain that passes from ``clk_reg`` flops to ``clk`` flops has a lockup l
 
 Synchronizer flops (reset, request and acknowledge) are never stitched.
 Placement-order stitching could otherwise put a synchronizer's first stage behind another scan flop or the lockup latch, and the sign-off crossings check would then fail on the routed top (review finding R5).
-From the flop estimates under Budgets, a slice chain holds about 1,600 flops and a top chain about 1,000 (estimate, to be set from the first stitched run).
+The stitched chains are balanced exactly at both levels.
+
+.. list-table::
+   :header-rows: 1
+
+   * - chains
+     - scan flops
+     - run record
+   * - 2k and 2k+1, in slice k
+     - 1,824 and 1,824
+     - Slice first placement
+   * - 16 and 17, in the top
+     - 978 and 978
+     - Top scan and placement
+
+In the top, 1,956 of the 1,960 plain flops become scan flops of the same drive and threshold.
+The other four are the request and acknowledge synchronizer flops, which keep their plain cell, and the six reset synchronizer flops have no scan twin.
+Chain 16 takes the western half of the top's ``clk`` flops.
+Chain 17 takes the 53 ``clk_reg`` flops of the register port first, then the lockup latch ``scan_lockup_17`` (``DLLx1``), then the eastern half of the ``clk`` flops.
+Each top chain runs from the edge inwards, so it ends beside its scan pins (run record Top scan and placement).
+The scan shift simulation of the routed levels shifted every chain at these lengths, and every chain passes its data true (run record Scan shift and reset simulation).
 
 Floorplan
 ---------
 
 The die holds two rows of four slices, with a horizontal spine between the rows and a strip outside each row.
 Slices 0 to 3 form the south row from west to east with orientation R0, and slices 4 to 7 the north row with orientation MX, and every slice's spine edge faces the spine.
-The slice is near-square, about 80 um on a side at 52% utilization (estimate, to be set from the first synthesis).
-At that size a slice holds about 3,330 um² of cells, an average of 0.128 um² for each of its 26,000 instances, and the first synthesis's cell area confirms or moves it.
-The channels between slices in a row are 8 um wide, where the limit is 12 um.
+The slice's core is near-square and sized for 52% utilization of cells and taps, counting the netlist at its scan flop area and growing it by 6% for the repair and clock buffers still to come.
+At 80 entries this gives a core of 72.414 um by 72.900 um and an outline of 74.574 um by 75.060 um, with a margin of 1.08 um on each side (run records Slice first placement and Slice back end to GDS).
+Utilization is 51.0% at placement (run record Slice first placement) and 53.6% after routing (run record Slice back end to GDS).
+The plan had put the slice at about 80 um on a side, the size that 26,000 instances at 0.128 um² each would need at 52%.
+The slice is smaller because ``ENTRIES`` cannot bring it to that count (see Cells).
+The channels between slices in a row are 8.370 um wide, where the limit is 12 um (floorplan check on the routed top, run record Top routing and layout stream).
+
+The flow asks for port columns of 13 um, channels of 8 um, strips of 14 um and a spine of 50 um, and rounds each up to the site and row grid.
+Each slice column is then moved onto a multiple of 0.432 um, which is a common multiple of the site width and the pitch of the slice's M5 pin tracks, so that every slice pin lies on a track of the top.
+Without that step the router found no access point for 2,008 slice pins (run record Top routing and layout stream).
 
 .. list-table::
    :header-rows: 1
 
    * - region
-     - planned size
+     - size
      - contents
    * - slice
-     - about 80 um square, eight of them
-     - ``vrf_slice``, routed on M1 to M6
+     - 74.574 um by 75.060 um, eight of them
+     - ``vrf_slice``, routed on M2 to M6
    * - spine
-     - full width, about 50 um high
+     - full width, 50.220 um high
      - operation decode and distribution at the west end, capture registers and crossbar select beside each slice (north half for the north slice, south half for the south slice), error collector and register port east of the centre, retry registers at the east end
    * - north and south strips
-     - full width, about 14 um high
+     - full width, 14.040 um high
      - load lanes from the west input registers and store lanes to the east output registers, for the row beside them
    * - channels
-     - 8 um
+     - 8.370 um
      - clock and reset distribution, repeaters and power straps
    * - end columns
-     - about 13 um at the west and east ends
-     - input and output registers beside their pins
+     - 13.392 um at the west end, 13.014 um at the east end
+     - input and output registers beside their pins, each in a placement region split by the row of slices that each byte serves
    * - keep-out
      - 20 um square
      - centred in the spine height under a bump site one bump pitch (50 um) east of the die's centre line
 
-The planned die is about 370 um by 240 um (estimate, following the slice size).
-Its width is four slices and three channels (344 um) plus the two end columns, and its height is two slices, the spine and the two strips (238 um).
+The die is 349.812 um by 228.420 um (run record Top routing and layout stream).
+Its width is the west column (13.392 um), four slices (298.296 um), three channels (25.110 um) and the east column (13.014 um).
+Its height is two strips (28.080 um), two slices (150.120 um) and the spine (50.220 um).
+The first floorplan had both end columns at 13.014 um and channels of 8.046 um, for a die of 348.462 um by 228.420 um (run record Top first placement), and the move of the slice columns onto the pin tracks added the 1.350 um.
+The plan's estimate was about 370 um by 240 um, for slices of about 80 um.
+
+.. list-table::
+   :header-rows: 1
+
+   * - instance
+     - orientation
+     - lower left corner (um)
+   * - ``u_slice_0``
+     - R0
+     - 13.392, 14.040
+   * - ``u_slice_1``
+     - R0
+     - 96.336, 14.040
+   * - ``u_slice_2``
+     - R0
+     - 179.280, 14.040
+   * - ``u_slice_3``
+     - R0
+     - 262.224, 14.040
+   * - ``u_slice_4``
+     - MX
+     - 13.392, 139.320
+   * - ``u_slice_5``
+     - MX
+     - 96.336, 139.320
+   * - ``u_slice_6``
+     - MX
+     - 179.280, 139.320
+   * - ``u_slice_7``
+     - MX
+     - 262.224, 139.320
+
+The spine runs from 89.100 um to 139.320 um, with its centre line at 114.210 um.
+The keep-out spans 214.906 um to 234.906 um in x and 104.210 um to 124.210 um in y, so its centre (224.906 um, 114.210 um) lies on the spine's centre line, 50 um east of the die's centre line at 174.906 um.
+The floorplan check on the top finds the slice rows, orientations and order, the channels and the keep-out's place as planned, with no instance and no supply shape below M8 inside the keep-out (run record Top routing and layout stream).
+
 The spine height is set by the 320-bit source broadcast, the operation distribution and the detour around the keep-out.
 Beside the keep-out 15 um of spine remains above and below it, which gives about 1,090 horizontal tracks on M4 (48 nm pitch) and M6 (64 nm pitch) together before power straps.
 The load and store lanes run in the outer strips because they would otherwise double the horizontal traffic in the spine.
 The crossbar wiring is the main risk of the layout. The 640 operand bits that the slices send into the spine and the 320 that return meet beside the keep-out, on the M4 to M7 tracks that the grid's via stacks also take.
+On the routed top, global routing left no overflow, with its tightest gcells at 114% of what detailed routing can fill, and the router left no violation in 318,071 um of wire (run record Top routing and layout stream).
 
 The keep-out belongs to the core's process and thermal monitor, which has its own quiet supply.
 It carries a placement blockage, a routing blockage on M1 to M7 and no core straps below M8, and the M9 landing under its bump belongs to the monitor.
 The top's LEF leaves the keep-out open on M1 to M7 for the monitor.
 The top routes signals on M2 to M7 and crosses the slices on M7 only, and the slices route signals on M2 to M6.
+The floorplan check reads the top's signal layers as M2 to M7 (run record Top routing and layout stream), sign-off finds no slice net above M6, and the slice's LEF closes M1 to M6 over its whole outline (run record Slice back end to GDS).
 
 Pins
 ~~~~
@@ -267,24 +378,32 @@ Pins
    * - edge
      - ports
      - pins
+     - layer
    * - west, at the spine
      - ``clk``, ``rst_n``
      - 2
+     - M4
    * - west
      - ``op_bus[63:0]``, ``ld_valid``, ``ld_data[255:0]``
      - 321
+     - M4
    * - east
      - ``st_valid``, ``st_data[255:0]``, ``retry_req``, ``retry_tag[7:0]``, ``retry_st_req``, ``retry_st_tag[7:0]``
      - 275
+     - M4
    * - south
      - ``clk_reg``, ``rst_reg_n``, ``reg_req``, ``reg_we``, ``reg_addr[7:0]``, ``reg_wdata[31:0]``, ``reg_ack``, ``reg_rdata[31:0]``
-     - 78
+     - 77
+     - M3
    * - south
      - ``scan_en``, ``scan_mode``, ``scan_in[17:0]``, ``scan_out[17:0]``
      - 38
+     - M3
 
-On a 240 um edge the west side has about 0.74 um per pin and the east side about 0.87 um.
-The slice has 173 pins on its spine edge and 78 on its outer edge, placed as the interface specification lists them in section Slice ports.
+The floorplan check finds all 713 signal pins on their planned edges and none above M7 (run record Top routing and layout stream).
+The south pins are on M3 because the top's own M5 straps run out to the die edge there, and a first pin plan on M5 put ``reg_wdata[29]`` over a VSS strap (run record Top power grid sizing).
+On the 228.420 um edges the west side has about 0.71 um per pin and the east side about 0.83 um.
+The slice has 173 pins on its spine edge and 78 on its outer edge, placed as the interface specification lists them in section Slice ports, each 24 nm wide on the slice's own M5 tracks (run record Top routing and layout stream).
 
 Power grid
 ----------
@@ -294,7 +413,54 @@ The top has the same lower grid in its own regions, vertical M7 straps over the 
 Power enters only from the bump array over the block, a VDD and VSS checkerboard on a 50 um pitch that lands on M9.
 The array is aligned so that one bump row runs along the spine's centre line.
 The monitor's bump is not a core source.
-Strap widths and pitches are set from the first IR run of each level against the budget below.
+
+The array has 35 sites, in columns at x = 24.906 um plus multiples of 50 um and rows at y = 14.210 um plus multiples of 50 um.
+Seventeen are VDD and seventeen VSS, and the site at (224.906 um, 114.210 um) over the keep-out is the monitor's.
+A landing whose bump lies near the die edge is cut back to 1 um inside it, so every site over the die feeds the grid (run record Top power grid sizing).
+
+The top's straps were sized on the flow's own drop estimate of the placed top (run record Top power grid sizing), and the slice's straps stand because its sign-off drop meets its share (run record Slice back end to GDS).
+
+.. list-table::
+   :header-rows: 1
+
+   * - layer
+     - level
+     - direction
+     - width
+     - pitch of a VDD and VSS pair
+   * - M1, M2
+     - both
+     - horizontal
+     - cell rails
+     - every row
+   * - M5
+     - slice, and the top's own regions
+     - vertical
+     - 0.120 um
+     - 5.4 um
+   * - M6
+     - slice, and the top's own regions
+     - horizontal
+     - 0.288 um
+     - 5.4 um
+   * - M7
+     - top, over the whole die
+     - vertical
+     - 0.544 um
+     - 5.4 um
+   * - M8
+     - top
+     - horizontal
+     - 1.6 um
+     - 5.2 um
+   * - M9
+     - top
+     - landing under each core bump
+     - 1.6 um by 30 um
+     -
+
+The M7 straps stop 0.5 um outside the keep-out, and no via below M8 lies in it (run record Top power grid sizing).
+In the sizing runs, denser M7 straps took tracks from the only layer that crosses the slices, and denser M5 and M6 straps took them from the spine's crossbar wiring, so the pitches above were kept.
 
 IR-drop budget
 ~~~~~~~~~~~~~~
@@ -302,7 +468,8 @@ IR-drop budget
 The requirement allows 3% static drop per rail at 1.25 times the power of the peak workload.
 That workload is back-to-back full permutes on random data, with W0, W1 and R2 busy in every cycle and every clock gate open.
 The bench's workload run can open every stage gate, but only two entries of each slice are clocked in a cycle, because an entry's gate is also its write enable.
-With all 2,560 register file flops of a slice clocked, the power is estimated at up to 1.6 times the workload's (about 2.9 mW of extra clock power per slice at TT).
+With all 2,560 register file flops of a slice clocked at 64 entries, the power was estimated at up to 1.6 times the workload's (about 2.9 mW of extra clock power per slice at TT).
+At 80 entries a slice has 3,200 register file flops, and the measured ratio replaces the estimate once the all-gates-open run is made.
 Static drop is linear in the load current, so the drop at the workload's own power must stay below 3% / (1.25 x 1.6) = 1.5%.
 The 1.5% is shared between the levels because their drops add (review finding R6).
 
@@ -317,7 +484,7 @@ The 1.5% is shared between the levels because their drops add (review finding R6
      - at 1.25 times the peak workload's power
    * - peak over workload
      - up to 1.6
-     - estimate, replaced by the measured ratio of each level
+     - estimate, and open at both levels because no all-gates-open run is recorded yet
    * - drop at the workload's power
      - 1.5%
      - 3% / (1.25 x 1.6)
@@ -330,6 +497,34 @@ The 1.5% is shared between the levels because their drops add (review finding R6
 
 The sign-off IR check takes one source point at each core bump and the workload's power.
 A project script measures each level's power with every gate open (the activity of every gated clock net set to that of ``clk``) and reports the drop scaled to 1.25 times that power, which is the figure held to 3%.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - workload power at TT
+     - static drop at the workload's power
+     - share
+     - run record
+   * - slice
+     - 5.06 mW
+     - 0.25% on VDD, 0.27% (1.9 mV) on VSS
+     - 0.4%, met
+     - Slice back end to GDS
+   * - top, port registers out of their columns
+     - 52.0 mW, of which 40.4 mW are the eight slices at 5.055 mW each
+     - 1.03% on VDD, 1.19% (8.3 mV) on VSS
+     - 1.1%, failed on VSS
+     - the top's first whole sign-off run, in Top routing and layout stream
+   * - top, final layout
+     - open
+     - open
+     - 1.1%
+     - none yet
+
+The top's failing point was a clock buffer at the north end of the channel between slices 4 and 5, among load lane registers that stood there because the scan swap had emptied five of the six port column regions.
+The swap now keeps every port register in its region, and the sign-off drop of the layout built that way is still to be run (run records Top scan and placement and Top routing and layout stream).
+The drop scaled to 1.25 times the all-gates-open power is open at both levels.
 
 Budgets
 -------
@@ -357,7 +552,101 @@ The two long paths of the top are estimated below with a repeated wire on M4 and
      - 97 ps + 380 um to the farthest slice spine edge (228 ps) + decode and setup (about 110 ps) = 435 ps, times 1.05
 
 The X2 budget holds only with the balanced column taps, because skew between the capture and select registers comes straight out of it (review finding R9).
-Both estimates are replaced by the placed timing of the first trial run at SS.
+
+The placed runs time both paths at SS with ideal clocks and the slice's Liberty view.
+
+.. list-table::
+   :header-rows: 1
+
+   * - path
+     - budget
+     - placed arrival at SS
+     - placement
+     - run record
+   * - X2, ``x1_source`` to ``result``
+     - 560 ps
+     - 730.6 ps
+     - first placement, no scan chains
+     - Top first placement
+   * - X2
+     - 560 ps
+     - 726.8 ps
+     - chains stitched, port registers out of their columns
+     - Top scan and placement
+   * - X2
+     - 560 ps
+     - 730.1 ps
+     - port columns kept (placement report)
+     - Top scan and placement
+   * - D, ``a_st_go`` to ``u_slice_7/inj_st``
+     - 460 ps
+     - 669.2 ps
+     - first placement, no scan chains
+     - Top first placement
+   * - D, ``ex_vd`` to ``u_slice_7``
+     - 460 ps
+     - 613.7 ps
+     - chains stitched, port registers out of their columns
+     - Top scan and placement
+   * - D, ``ex_vd`` to ``u_slice_7``
+     - 460 ps
+     - 622.1 ps
+     - port columns kept (placement report)
+     - Top scan and placement
+   * - D, load lane to ``u_slice_3/ld_data``
+     - 460 ps
+     - 749.6 ps
+     - port columns kept
+     - Top scan and placement
+
+Both paths exceed their budgets, X2 by about 170 ps and D by 150 to 290 ps.
+The X2 path crosses eight buffers of the broadcast tree before the and-or select, and the D path to the injection pins has the injection mask gate halfway along the distribution wire (run record Top first placement).
+The load lanes run some 330 um from the west column along the south strip, and placement buffers them for slew alone.
+Every path still fits the 808 ps available once the clock tree is built and timing is repaired.
+After repair the top keeps 47.6 ps of setup slack at SS on the placement estimate, and the routed top 6.7 ps by the flow's extraction and 5.9 ps in flat timing across both levels, where the worst path is the read address distribution from the west column to slice 7 (run record Top routing and layout stream).
+The routed arrivals of the X2 and D paths themselves are not in the run records.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level and stage
+     - setup WNS at SS
+     - hold WNS
+     - run record
+   * - slice, placed, ideal clocks
+     - +50.5 ps
+     - +5.5 ps
+     - Slice first placement
+   * - slice, routed and filled (flow)
+     - +36.3 ps
+     - +12.2 ps
+     - Slice back end to GDS
+   * - slice, sign-off
+     - +44.4 ps
+     - +11.4 ps
+     - Slice back end to GDS
+   * - top, placed with port columns kept, ideal clocks
+     - -112.1 ps
+     - +6.9 ps
+     - Top scan and placement
+   * - top, repaired after the tree (flow)
+     - +47.6 ps
+     - +5.6 ps
+     - Top routing and layout stream
+   * - top, routed and filled (flow)
+     - +6.7 ps
+     - +7.8 ps
+     - Top routing and layout stream
+   * - top, flat timing across both levels
+     - +5.9 ps
+     - +7.8 ps
+     - Top routing and layout stream
+   * - top, sign-off
+     - open on the final layout
+     - open on the final layout
+     -
+
+Hold is read with ideal clocks at placement and at FF from the clock tree on.
 
 Ports
 ~~~~~
@@ -392,12 +681,18 @@ The time left inside is the period less the outside delay and the setup uncertai
      - ``func``
      - 4.0 ns in and out, on ``clk_reg``
      - 5.975 ns
+   * - ``scan_in``, ``scan_out``
+     - ``func``
+     - 100 ps in and out
+     - 708 ps
    * - every port
      - ``shift``
      - 4.0 ns in and out
      - 5.975 ns
 
 Ports are driven by a ``BUFx4_ASAP7_75t_R`` and loaded with 4 fF.
+The scan pins carry no data in ``func`` and are read only in ``shift``.
+Their functional budget was cut from 417 ps to 100 ps because the scan outputs of the north row missed 417 ps by up to 42.7 ps at the first placement, with 267 ps from the slice clock to its scan output and about 250 um of wire to the south edge (run record Top first placement).
 The slice's own port budgets follow from the top's placement and are kept in the slice's sign-off configuration.
 
 Cells
@@ -408,27 +703,47 @@ Cells
 
    * - figure
      - slice
-     - top
-     - status
-   * - placed instances
+     - top, slices excluded
+     - basis
+   * - placed instances, estimate
      - 26,000
-     - 16,000, slices excluded
+     - 16,000
      - requirement estimate, 224,000 for the block
-   * - flops
-     - about 3,200, of which 2,560 in the register file at 64 entries
-     - about 2,000
-     - estimate, to be set from the first synthesis
-   * - sign-off cell ceiling
-     - 52,000
-     - 32,000
-     - twice the estimate (review finding R7)
    * - ``ENTRIES``
-     - 64 planned, 48 to 80 allowed
+     - 80, in the allowed 48 to 80
      -
-     - estimate, to be set from the first synthesis
+     - run record Slice first synthesis
+   * - synthesized cells
+     - 13,236
+     - 11,244
+     - run records Slice first synthesis and Top first synthesis
+   * - flops
+     - 3,648, of which 3,200 in the register file
+     - 1,966, of which 6 in the reset synchronizers, and one lockup latch
+     - run records Slice first synthesis, Top first synthesis and Top scan and placement
+   * - clock gates
+     - 96
+     - 53
+     - run records Slice first synthesis and Top first synthesis
+   * - placed instances after placement
+     - 15,577, of which 812 taps
+     - 27,094, of which 8,318 taps
+     - run record Slice first synthesis, and the placement report of Top scan and placement with the port columns kept
+   * - placed instances after routing
+     - 16,230 (15,418 cells and 812 taps)
+     - 30,040 (21,722 cells and 8,318 taps)
+     - run records Slice back end to GDS and Top routing and layout stream
+   * - sign-off cell ceiling
+     - 52,000, with 13,233 counted
+     - 32,000, with 11,240 counted
+     - twice the estimate (review finding R7), counted by the size check in run record Slice back end to GDS and in the top's first whole sign-off run
 
 The design is synthesized at full size from the first run.
-``ENTRIES`` is then set to the value in the allowed range that brings the slice's placed count nearest 26,000, and the README reports the placed instances of the block against 224,000.
+``ENTRIES`` is 80, set from the first synthesis (run record Slice first synthesis) and changed in the package in commit 9853022.
+Each entry costs about 144 synthesized and 164 placed instances, most of them its 40 flops, its 40 write selects and the three read selects of its bits, and the logic outside the register file is about 1,800 cells that do not scale with the entries.
+The estimate of 26,000 placed instances would need about 145 entries, which is outside the allowed range, so 80 is the value in the range that comes nearest.
+No logic was added to make up the size.
+After routing the block holds 159,880 placed instances (eight slices of 16,230 and the top's 30,040), against the estimate of 224,000, and the README reports the placed count.
 The ceilings stay at twice the estimates because synthesis settings alone can move a level's count by half.
 
 Threshold voltage
@@ -436,6 +751,25 @@ Threshold voltage
 
 Cells of the SLVT flavour are at most 35% of the cells of each level.
 Timing repair may use the lower-threshold flavours on the X2 and D paths, and the share is counted on each level's final netlist.
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - slice
+     - top
+   * - synthesis
+     - 1.2%
+     - 0.7%
+   * - placement
+     - 3.2%
+     - 5.7%, with the port columns kept (placement report)
+   * - routed and filled
+     - 1.2%
+     - 4.5% (report of the routed top)
+
+The slice figures are from run records Slice first synthesis, Slice first placement and Slice back end to GDS, and the top's from Top first synthesis, Top scan and placement and Top routing and layout stream.
+The project's SLVT count on the final netlists has no recorded run yet, so the share on the signed-off layouts is open.
 
 Verification
 ------------
@@ -472,3 +806,46 @@ CI runs the sign-off command on the lock, design and bench groups, adds mutants 
 ``make signoff`` rebuilds both levels from a clean checkout to GDS and runs the command and the scripts.
 The design is signed off when one such run gives SIGNOFF PASS at both levels and every script passes.
 Until then every miss stands in ``signoff/pending`` with its figure.
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - result
+     - run record
+   * - bench, eleven runs on the RTL
+     - pass, 15 of 15 items, about 24 s of simulation
+     - Bench, coverage and mutants at the top
+   * - coverage at the top
+     - 100.0% of lines, 98.9% of branches
+     - Bench, coverage and mutants at the top
+   * - mutants at the top
+     - 30 of 30 caught, 19 of 20 in control logic, with the survivor explained in the record
+     - Bench, coverage and mutants at the top
+   * - whole sign-off of the slice
+     - SIGNOFF PASS
+     - Slice back end to GDS
+   * - whole sign-off of the top
+     - the first run failed structure, crossings, IR drop and levels, and the run on the final layout is open
+     - Top routing and layout stream
+   * - scan shift simulation
+     - pass on every chain of both routed levels
+     - Scan shift and reset simulation
+   * - four-state reset simulation
+     - pass on the RTL and on the routed top's netlist
+     - Scan shift and reset simulation
+   * - flat timing across both levels
+     - +5.9 ps setup at SS and +7.8 ps hold at FF in ``func``, on the routed top
+     - Top routing and layout stream
+   * - floorplan and scan check
+     - pass at both levels
+     - Top scan and placement, and Scan shift and reset simulation, which reads the check of each level
+   * - IR-drop scaling script
+     - no recorded run, open
+     -
+   * - SLVT count on the final netlists
+     - no recorded run, open
+     -
+
+The top's first whole run failed structure on the lockup latch and on 23 inputs that nothing reads, and crossings on a ``shift`` entry for ``scan_en`` that no longer matched, and these are now listed in its configuration with their reasons (commit a418de4).
+It failed levels because the slice had not yet signed off when it ran, and IR drop as the Power grid section gives.

@@ -117,6 +117,39 @@ proc check_grid_layers {top_layer} {
   result [expr {[llength $high] == 0}] grid_layers "[llength $high] supply shapes above $top_layer"
 }
 
+# next scan flop on a chain: the first SI pin reached from a net, through
+# repeaters and lockup latches only, since repair also buffers the flops'
+# functional fanout on the same nets
+proc next_chain_flop {net seen} {
+  set queue [list $net]
+  set visited {}
+  while {[llength $queue] > 0} {
+    set net [lindex $queue 0]
+    set queue [lrange $queue 1 end]
+    if {[dict exists $visited [$net getName]]} {
+      continue
+    }
+    dict set visited [$net getName] 1
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if {[[$iterm getMTerm] getName] eq "SI" && ![dict exists $seen [$inst getName]]} {
+        return $inst
+      }
+    }
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if {[$iterm isInputSignal] && [regexp {^(BUF|INV|HB|DLL|DHL)} [[$inst getMaster] getName]]} {
+        foreach out [$inst getITerms] {
+          if {[$out isOutputSignal] && [$out getNet] ne "NULL"} {
+            lappend queue [$out getNet]
+          }
+        }
+      }
+    }
+  }
+  return "NULL"
+}
+
 # scan chains: every chain traced from its scan input, no synchronizer flop in it
 proc check_chains {expected sync_pattern} {
   set lengths {}
@@ -129,38 +162,21 @@ proc check_chains {expected sync_pattern} {
     set length 0
     set seen {}
     while {$net ne "NULL" && $length < 100000} {
-      set next "NULL"
-      foreach iterm [$net getITerms] {
-        set inst [$iterm getInst]
-        # repeaters and lockup latches on the chain are passed through
-        if {[$iterm isInputSignal] && [regexp {^(BUF|INV|HB|DLL|DHL)} [[$inst getMaster] getName]] && ![dict exists $seen [$inst getName]]} {
-          dict set seen [$inst getName] 1
-          foreach out [$inst getITerms] {
-            if {[$out isOutputSignal] && [$out getNet] ne "NULL"} {
-              set next [$out getNet]
-            }
-          }
-          continue
-        }
-        if {[[$iterm getMTerm] getName] ne "SI"} {
-          continue
-        }
-        set inst [$iterm getInst]
-        if {[dict exists $seen [$inst getName]]} {
-          continue
-        }
-        dict set seen [$inst getName] 1
-        incr length
-        if {[string match $sync_pattern [$inst getName]]} {
-          lappend bad [$inst getName]
-        }
-        foreach out [$inst getITerms] {
-          if {[$out isOutputSignal] && [$out getNet] ne "NULL"} {
-            set next [$out getNet]
-          }
+      set inst [next_chain_flop $net $seen]
+      if {$inst eq "NULL"} {
+        break
+      }
+      dict set seen [$inst getName] 1
+      incr length
+      if {[string match $sync_pattern [$inst getName]]} {
+        lappend bad [$inst getName]
+      }
+      set net "NULL"
+      foreach out [$inst getITerms] {
+        if {[$out isOutputSignal] && [$out getNet] ne "NULL"} {
+          set net [$out getNet]
         }
       }
-      set net $next
     }
     lappend lengths $length
   }

@@ -8,7 +8,7 @@ TOP_RTL := $(SLICE_RTL) rtl/vrf_sync2.sv rtl/vrf_reset_sync.sv rtl/vrf_reset_dis
   rtl/vrf_xbar.sv rtl/vrf_store_path.sv rtl/vrf_collector.sv rtl/vrf_regbank.sv rtl/vrf_regport.sv \
   rtl/vrf_top.sv
 
-.PHONY: all synth-top ci signoff FORCE
+.PHONY: all synth-top ci signoff doc-images FORCE
 all: place-slice
 
 FORCE:
@@ -46,3 +46,9 @@ signoff:
 	tests/signoff.sh
 -include flow/verify.mk
 -include flow/power.mk
+
+# small layout pictures for the documents, made from the flow's pictures
+doc-images: picture-slice picture-top picture-route-top
+	magick $(SLICE_DIR)/3_place.png -resize 400x -colors 64 doc/images/vrf_slice_placed.png
+	magick $(TOP_DIR)/3_place.png -resize 720x -colors 64 doc/images/vrf_top_placed.png
+	magick $(TOP_DIR)/5_3_fill.png -resize 720x -colors 64 doc/images/vrf_top_routed.png

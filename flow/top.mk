@@ -26,7 +26,7 @@ TOP_TAP_CELL := TAPCELL_ASAP7_75t_R
 # width and length of the M9 landing under each bump
 TOP_PDN_M5 = $(SLICE_PDN_M5)
 TOP_PDN_M6 = $(SLICE_PDN_M6)
-TOP_PDN_M7 := 0.544 0.224 5.4 2.0
+TOP_PDN_M7 := 0.544 0.224 2.7 2.0
 TOP_PDN_M8 := 1.6 1.0 5.2 1.0
 TOP_LANDING := 1.6 30.0
 

@@ -20,3 +20,13 @@ top-regions,uncommitted,top clock tree (placement estimate),-180.7,-1351.1,-54.5
 top-regions,uncommitted,top repair after the tree (placement estimate),47.6,0.0,5.6,,,2710.8,20671,,,
 top-regions,uncommitted,top global route,36.0,0.0,8.8,0,,2762.2,21226,,,
 top-regions,uncommitted,top routed and filled (extracted),6.7,0.0,7.8,0,0,2757.0,21722,,,
+top-grid,uncommitted,top placement with M7 straps at 2.7 um (ideal clocks),24.3,0.0,7.1 (ideal),,,2707.6,18734,,,
+top-grid,uncommitted,top clock tree (placement estimate),-43.2,-267.6,-58.1,,,2520.3,18938,516.0,30.5,
+top-grid,uncommitted,top repair after the tree (placement estimate),32.3,0.0,7.2,,,2713.7,20825,,,
+top-grid,uncommitted,top global route,60.2,0.0,9.8,0,,2837.8,21602,,,
+top-grid,uncommitted,top routed and filled (extracted),4.1,0.0,9.8,0,0,2828.3,22023,,,
+top-bands,uncommitted,top placement with port bands clear of the strip corners (ideal clocks),-105.9,-233.5,7.0 (ideal),,,2698.7,18649,,,
+top-bands,uncommitted,top clock tree (placement estimate),-188.9,-830.7,-58.4,,,2519.1,18887,506.2,19.3,
+top-bands,uncommitted,top repair after the tree (placement estimate),35.7,0.0,6.2,,,2680.0,20688,,,
+top-bands,uncommitted,top global route,59.2,0.0,7.2,0,,2785.3,21131,,,
+top-bands,uncommitted,top routed and filled (extracted),5.6,0.0,7.1,0,0,2780.0,21723,,,

@@ -17,16 +17,16 @@ vrf_slice,wire_length_um,126497
 vrf_top,bench_ops_per_cycle,3
 vrf_top,bench_permute_latency,6
 vrf_top,bench_retry_latency,2
-vrf_top,cell_area_um2,2629.3
+vrf_top,cell_area_um2,2780.01
 vrf_top,core_area_um2,79904.1
 vrf_top,die_area_um2,79904.1
 vrf_top,excepted_endpoints,490
 vrf_top,exceptions,9
-vrf_top,hold_slack_ns,0.010975
+vrf_top,hold_slack_ns,0.006145
 vrf_top,max_delays_ns,0.8333
 vrf_top,period_ns,0.8333
-vrf_top,power_mw,52.0128
-vrf_top,setup_slack_ns,0.005987
+vrf_top,power_mw,52.9775
+vrf_top,setup_slack_ns,0.017716
 vrf_top,synth_cells,11244
 vrf_top,timed_endpoints,12713
-vrf_top,wire_length_um,317093
+vrf_top,wire_length_um,316208

@@ -83,5 +83,6 @@ Hold before repair failed on the inputs (``ld_data`` at -51.6 ps at FF), because
 Not checked
 -----------
 
-No flat timing across the two levels was run, so the offset above rests on the slice's Liberty view alone.
+The offset above rests on the slice's Liberty view, and flat timing of the routed top is in the record of the top's routing.
+The figures of this record are of the placement whose port registers had lost their regions (see the record of the top's scan and placement), and the rerun with the regions kept is in the record of the top's routing.
 The port registers' spread against their mean is measured here by the flow's own script, not by sign-off.

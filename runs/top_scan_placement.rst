@@ -111,8 +111,37 @@ Results
    path_x2_arrival_ps 726.8 budget 560 slack 49.8
    path_d_arrival_ps 613.7 budget 460 slack 19.6 from u_decode.ex_vd[0]$_DFF_P_/QN to u_slice_7/ex_vd[0]
 
-The worst path is now the distribution of ``ex_vd`` from the west end to slice 7, against the slice's input setup with ideal clocks.
-The WNS is above the placement bar of -42 ps.
+The worst path was the distribution of ``ex_vd`` from the west end to slice 7, against the slice's input setup with ideal clocks.
+
+Port registers out of their columns
+-----------------------------------
+
+The figures above are of a faulty placement.
+The scan swap destroyed each plain flop after making its scan twin, and the twin joined no placement group, so five of the six port column regions lost every register (``GROUPS 1`` in the placed DEF, where the floorplan had six).
+The ``ld_data`` and ``st_data`` registers were then placed beside the slices' outer pins, and the long wire moved from the load and store lanes to the ports.
+It was found after routing, through a VSS drop hot spot among ``lane_ld_data`` registers at the north end of a channel (see the record of the top's routing).
+The swap now adds each twin to the group of the flop it replaces, and the floorplan check has an item ``port_regions`` that fails on an empty region or a member outside its region:
+
+.. code-block:: text
+
+   FAIL port_regions: 6 regions, 13 cells, 5 regions without cells west_south west_north east_spine east_south east_north, 0 cells outside
+   PASS port_regions: 6 regions, 2163 cells, 0 regions without cells , 0 cells outside
+
+With the columns kept, placement with ideal clocks gives:
+
+.. code-block:: text
+
+   setup_wns_ps -112.1
+   setup_tns_ps -236.8
+   path_d_load_arrival_ps 749.6 budget 460 slack -112.1 from u_decode.lane_ld_data[114]$_DFF_P_/QN to u_slice_3/ld_data[18]
+
+The three failing paths are load lanes from the west column to slice 3, some 330 um along the south strip, which placement buffers for slew alone.
+This misses the placement bar of -42 ps.
+The repair after the clock tree closes them (47.6 ps of slack at SS after repair, 6.7 ps routed), so the bar is met from the tree on.
+A setup repair with ideal clocks at placement was tried and taken out again: it ended at -594 ps on paths from the slices into the store registers, because with ideal clocks the slices launch a full insertion delay after the top's registers.
+
+The M7 straps were later set twice as dense for the drop (see the record of the top's sign-off runs), and that flow placed the top at 24.3 ps of slack (TNS 0.0 ps).
+The port regions were then ended at the slice rows, clear of the strip corners, and the load lanes to slice 3 again set the placement figure, at -105.9 ps (TNS -233.5 ps), so the final flow misses the placement bar with ideal clocks and meets timing from the repair after the tree on.
 
 Not checked
 -----------

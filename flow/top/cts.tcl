@@ -3,8 +3,8 @@ read_design
 read_constraints $::env(SDC)
 set_routing_layers -signal $::env(SIGNAL_LAYERS) -clock $::env(CLOCK_LAYERS)
 
-# Clock wires are priced at M5, where the trunks run, and not at the
-# platform's blended figure, which is more than twice as resistive.
+# Clock wires are priced at M5 and not at the platform's blended figure,
+# which is more than twice as resistive.
 set_wire_rc -clock -layer $::env(CLOCK_WIRE_LAYER)
 estimate_parasitics -placement
 

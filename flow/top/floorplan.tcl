@@ -150,14 +150,17 @@ proc port_registers {direction ports} {
 }
 
 # Port registers stand in the column at their edge, in the band of the row
-# of slices that they serve.
+# of slices that they serve. The bands stop at the outer strips, because a
+# die corner lies 50 um or more from the nearest bump of one supply, and the
+# load lane registers there set the drop.
 set east_x [expr {$die_width - $column}]
+set north_top [expr {$north_y + $slice_height}]
 add_region west_spine [list 0 $spine_low $column $north_y] [port_registers in {op_bus* ld_valid}]
-add_region west_south [list 0 0 $column $spine_low] [port_registers in [bits ld_data 0 127]]
-add_region west_north [list 0 $north_y $column $die_height] [port_registers in [bits ld_data 128 255]]
+add_region west_south [list 0 $south_y $column $spine_low] [port_registers in [bits ld_data 0 127]]
+add_region west_north [list 0 $north_y $column $north_top] [port_registers in [bits ld_data 128 255]]
 add_region east_spine [list $east_x $spine_low $die_width $north_y] [port_registers out {st_valid retry_*}]
-add_region east_south [list $east_x 0 $die_width $spine_low] [port_registers out [bits st_data 0 127]]
-add_region east_north [list $east_x $north_y $die_width $die_height] [port_registers out [bits st_data 128 255]]
+add_region east_south [list $east_x $south_y $die_width $spine_low] [port_registers out [bits st_data 0 127]]
+add_region east_north [list $east_x $north_y $die_width $north_top] [port_registers out [bits st_data 128 255]]
 
 save_stage 2_1_floorplan
 

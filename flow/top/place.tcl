@@ -31,12 +31,9 @@ foreach bterm [$block getBTerms] {
   }
 }
 
-# electrical repair, then setup repair with ideal clocks, because the load
-# and store lanes run some 330 um from the port columns to the far slices
-# and repair_design alone buffers them for slew and not for delay
+# electrical repair and legal placement
 estimate_parasitics -placement
 repair_design
-repair_timing -setup
 detailed_placement
 improve_placement
 check_placement -verbose

@@ -8,7 +8,7 @@ TOP_RTL := $(SLICE_RTL) rtl/vrf_sync2.sv rtl/vrf_reset_sync.sv rtl/vrf_reset_dis
   rtl/vrf_xbar.sv rtl/vrf_store_path.sv rtl/vrf_collector.sv rtl/vrf_regbank.sv rtl/vrf_regport.sv \
   rtl/vrf_top.sv
 
-.PHONY: all synth-top ci signoff doc-images FORCE
+.PHONY: all synth-top ci signoff doc-images bump-assignment FORCE
 all: place-slice
 
 FORCE:
@@ -52,3 +52,7 @@ doc-images: picture-slice picture-top picture-route-top
 	magick $(SLICE_DIR)/3_place.png -resize 400x -colors 64 doc/images/vrf_slice_placed.png
 	magick $(TOP_DIR)/3_place.png -resize 720x -colors 64 doc/images/vrf_top_placed.png
 	magick $(TOP_DIR)/5_3_fill.png -resize 720x -colors 64 doc/images/vrf_top_routed.png
+
+# bump assignment for the hand-off, written by the top's grid stage
+bump-assignment: $(TOP_DIR)/2_2_pdn.odb
+	cp $(TOP_DIR)/bumps.csv doc/bump_assignment.csv

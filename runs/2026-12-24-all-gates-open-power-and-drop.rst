@@ -119,3 +119,19 @@ The data pins of the newly clocked entries keep their workload activity, and no 
 The drop is scaled, not rerun, which is exact for a static analysis because the drop is linear in the load current.
 The top's drop and its power ratio come from two different top layouts, because no whole top run of the current layout had finished.
 The slice power run counted annotated pins before the count was changed to match pin names against the activity file, and it was not repeated.
+
+Rerun on the top's fourth whole run
+-----------------------------------
+
+With M7 straps at half the pitch and the port regions mended, the top's own drop at the workload's power fell to 1.099% VDD and 0.831% VSS.
+``make power-gates-open`` on that run gave:
+
+.. code-block:: text
+
+   top cells                   11.481         12.511   1.090
+   top with slices             51.613        113.742   2.204
+   VDD      0.2469   0.7784   1.0987   3.0266   3.8050    3.00
+   VSS      0.2691   0.8486   0.8306   2.2880   3.1366    3.00
+   FAIL drop at 1.25 times the power with every clock gate open: 3.8050% on the worst rail, limit 3.0%
+
+The requirement is still missed on both rails.

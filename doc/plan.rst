@@ -447,7 +447,7 @@ The top's straps were sized on the flow's own drop estimate of the placed top (r
      - top, over the whole die
      - vertical
      - 0.544 um
-     - 5.4 um
+     - 2.7 um
    * - M8
      - top
      - horizontal
@@ -460,7 +460,7 @@ The top's straps were sized on the flow's own drop estimate of the placed top (r
      -
 
 The M7 straps stop 0.5 um outside the keep-out, and no via below M8 lies in it (run record Top power grid sizing).
-In the sizing runs, denser M7 straps took tracks from the only layer that crosses the slices, and denser M5 and M6 straps took them from the spine's crossbar wiring, so the pitches above were kept.
+The M7 pitch was halved from 5.4 um to 2.7 um after the second whole sign-off run of the top read 1.274% on VDD, because M7 to M9 carry about 0.4 ohm a square at sign-off and the current into the die's corners crosses the upper mesh for 50 um or more (run record Top sign-off runs). The fourth run then read 1.099% on VDD and 0.831% on VSS. The top's grid study finds most of the remaining drop in the top's own M1 and M2 rails and their stacks to M5.
 
 IR-drop budget
 ~~~~~~~~~~~~~~

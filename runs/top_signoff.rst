@@ -117,3 +117,20 @@ Not checked
 
 The third run's timing figures were not copied out before the fourth run emptied its folder, so they are left blank.
 The drop here is at the workload's power, and the scaled drop at 1.25 times the all-gates-open power is a project figure of its own, listed in ``signoff/pending``.
+
+Fifth run
+---------
+
+The fifth run judged the same layout as the fourth, with the stale pending row removed.
+
+.. code-block:: text
+
+   PASS  slack        45 of 45 items passed
+   PASS  ir           2 of 2 items passed
+   PASS  drc          3 of 3 items passed
+   PASS  levels       1 of 1 items passed
+   figures: power_mw=52.977 setup_slack_ns=0.017716 hold_slack_ns=0.006145
+   SIGNOFF PASS vrf_top: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+
+Both levels now pass the sign-off command.
+The design is still not signed off, because the project's own checks of the drop at 1.25 times the all-gates-open power and of flat timing across the levels in shift mode fail (see signoff/pending).

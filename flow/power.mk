@@ -31,7 +31,7 @@ SLVT_LIMIT_PCT := 35
 LAYER_OHMS ?= M8 0.401 M9 0.401
 
 .PHONY: power-gates-open power-drop power-slice power-top check-power-faults check-final-layout \
-  ir-slice-workload ir-slice-open ir-top-workload ir-top-open
+  ir-slice-workload ir-slice-open ir-top-workload ir-top-open ir-flat-open
 
 # power at the workload and with every clock gate open
 define gates_open
@@ -78,9 +78,25 @@ ir-top-workload ir-top-open: ir-top-%: ir-slice-%
 OPEN_DROP = python3 flow/power/open_drop.py --slices 8 --margin $(PEAK_MARGIN) --limit $(DROP_LIMIT_PCT) \
   --calibration-tolerance $(CALIBRATION_PCT)
 OPEN_CASES = --slice-workload $(POWER_DIR)/vrf_slice/workload --slice-open $(POWER_DIR)/vrf_slice/open \
-  --top-workload $(POWER_DIR)/vrf_top/workload
+  --top-workload $(POWER_DIR)/vrf_top/workload --flat $(FLAT_DIR)
 
-power-gates-open: ir-top-workload ir-top-open
+# Both levels solved as one grid with every clock gate open: each slice's
+# cells and supply wiring take the place of its block in the top, each cell
+# with the power of its own level's solution of the same case.
+FLAT_DIR := $(POWER_DIR)/flat/open
+FLAT_ENV = $(IR_ENV) GATES=open BLOCKS=8 BUMPS=$(POWER_BUMPS) OUT_DIR=$(FLAT_DIR) \
+  TOP_ODB=$$(cat $(POWER_DIR)/vrf_top/open/signoff_run)/layout/final.odb \
+  SLICE_ODB=$$(cat $(POWER_DIR)/vrf_slice/open/signoff_run)/layout/final.odb \
+  TOP_POWER=$(POWER_DIR)/vrf_top/open/instance_power.csv SLICE_POWER=$(POWER_DIR)/vrf_slice/open/instance_power.csv \
+  TOP_RESULT=$(POWER_DIR)/vrf_top/open/result SLICE_RESULT=$(POWER_DIR)/vrf_slice/open/result
+
+ir-flat-open: ir-top-open
+	rm -rf $(FLAT_DIR) && mkdir -p $(FLAT_DIR)
+	env $(FLAT_ENV) $(DRAW) -python -no_splash -exit -threads $(POWER_THREADS) flow/power/ir_flat.py \
+	  > $(FLAT_DIR)/run.log 2>&1 || { grep -E "^(FAIL|Error)" $(FLAT_DIR)/run.log; exit 1; }
+	grep -E "^(flattened|POWER|Total power|Worstcase IR)" $(FLAT_DIR)/run.log
+
+power-gates-open: ir-top-workload ir-top-open ir-flat-open
 	$(MAKE) --no-print-directory power-drop
 
 power-drop:
@@ -149,6 +165,24 @@ check-power-faults:
 	  ACTIVITY=$$(cat $(POWER_DIR)/vrf_top/open/signoff_run)/activity/activity.tcl BLOCKS=0 BLOCK_RESULT= BUMPS= \
 	  OUT_DIR=$(POWER_FAULTS) $(DRAW) $(POWER_FLAGS) flow/power/ir_open.tcl > $(POWER_FAULTS)/other_activity.log 2>&1
 	grep "^FAIL the activity file does not match this layout" $(POWER_FAULTS)/other_activity.log
+	rm -rf $(POWER_FAULTS)/flat_sag && mkdir -p $(POWER_FAULTS)/flat_sag
+	cp $(FLAT_DIR)/result $(POWER_FAULTS)/flat_sag/
+	ln -s $(abspath $(FLAT_DIR)/VSS.voltage.csv) $(POWER_FAULTS)/flat_sag/VSS.voltage.csv
+	python3 tests/cases/ir_voltage_fault.py sag-slice $(FLAT_DIR)/VDD.voltage.csv $(POWER_FAULTS)/flat_sag/VDD.voltage.csv
+	! $(FAULT_DROP) --top-open $(POWER_DIR)/vrf_top/open --flat $(POWER_FAULTS)/flat_sag > $(POWER_FAULTS)/flat_sag.log 2>&1
+	grep "^FAIL drop at" $(POWER_FAULTS)/flat_sag.log
+	! $(FAULT_DROP) --top-open $(POWER_DIR)/vrf_top/open --flat $(POWER_DIR)/vrf_top/open \
+	  > $(POWER_FAULTS)/flat_level.log 2>&1
+	grep "^FAIL .*a solution of vrf_top, not of both levels as one grid" $(POWER_FAULTS)/flat_level.log
+	rm -rf $(POWER_FAULTS)/flat_missing && mkdir -p $(POWER_FAULTS)/flat_missing
+	cp $(FLAT_DIR)/result $(POWER_FAULTS)/flat_missing/
+	! $(FAULT_DROP) --top-open $(POWER_DIR)/vrf_top/open --flat $(POWER_FAULTS)/flat_missing \
+	  > $(POWER_FAULTS)/flat_missing.log 2>&1
+	grep "^FAIL voltage file .*flat_missing/VDD.voltage.csv" $(POWER_FAULTS)/flat_missing.log
+	! env $(FLAT_ENV) OUT_DIR=$(POWER_FAULTS) SLICE_POWER=tests/cases/no_such_power.csv \
+	  $(DRAW) -python -no_splash -exit -threads $(POWER_THREADS) flow/power/ir_flat.py \
+	  > $(POWER_FAULTS)/flat_no_power.log 2>&1
+	grep "^FAIL missing SLICE_POWER" $(POWER_FAULTS)/flat_no_power.log
 
 # floorplan targets and threshold share of the final layouts
 check-final-layout:

@@ -19,62 +19,31 @@ report_power -digits 5
 set power [cell_power_mw]
 puts [format "POWER power_mw %.5f" $power]
 
+# The power of each instance of this case, for the solution of both levels
+# as one grid. A hard block's timing model carries no power, so its line is
+# left out here and its cells are taken from its own level's file.
+# Names are the layout's, as the solver finds them.
+set file [open $::env(OUT_DIR)/instance_power.new w]
+puts $file "instance,power_mw"
+set listed_mw 0.0
+foreach inst [sta::network_leaf_instances] {
+  set mw [expr {1e3 * [lindex [sta::instance_power $inst [sta::cmd_scene]] 3]}]
+  if {$mw > 0.0} {
+    puts $file [format "%s,%.9g" [[sta::sta_to_db_inst $inst] getName] $mw]
+    set listed_mw [expr {$listed_mw + $mw}]
+  }
+}
+close $file
+if {abs($listed_mw - $power) > 1e-3 * $power} {
+  puts [format "FAIL the instances' power adds to %.5f mW, the level's to %.5f mW" $listed_mw $power]
+  exit 1
+}
+file rename -force $::env(OUT_DIR)/instance_power.new $::env(OUT_DIR)/instance_power.csv
+
 set block [ord::get_db_block]
 set tech [ord::get_db_tech]
 
-# layer resistances
-# The kit's RC table gives kohm per um of a minimum-width wire and kohm per
-# cut, and stops at M7. Its set_layer_rc commands are caught here rather
-# than run, and the figures go into the database in ohm per square, which is
-# what the solver reads when no wire RC is set. M8 and M9 come from the
-# kit's extraction rules, which give the same figure at the rule's width.
-namespace eval kit {
-  variable ohms [dict create]
-  proc set_layer_rc {args} {
-    variable ohms
-    set options [dict create {*}$args]
-    if {![dict exists $options -resistance]} return
-    set resistance [dict get $options -resistance]
-    if {[dict exists $options -via]} {
-      dict set ohms [dict get $options -via] [expr {1e3 * $resistance}]
-    } else {
-      set layer [[ord::get_db_tech] findLayer [dict get $options -layer]]
-      set width [expr {double([$layer getWidth]) / [[ord::get_db_block] getDbUnitsPerMicron]}]
-      dict set ohms [$layer getName] [expr {1e3 * $resistance * $width}]
-    }
-  }
-  proc set_wire_rc {args} {}
-}
-namespace eval kit [list source $::env(KIT_RC)]
-set ohms $kit::ohms
-
-set file [open $::env(KIT_RCX)]
-set rules [split [read $file] "\n"]
-close $file
-foreach level {8 9} {
-  set at [lsearch -exact $rules "Metal $level RESOVER 0"]
-  if {$at < 0 || ![regexp {width ([0-9.]+)} [lindex $rules $at+1] -> width]
-      || [llength [lindex $rules $at+2]] != 4} {
-    puts "FAIL no resistance of metal $level in $::env(KIT_RCX)"
-    exit 1
-  }
-  dict set ohms M$level [expr {1e3 * [lindex $rules $at+2 3] * $width}]
-}
-
-# Overrides are given in ohm per square or per cut, for a study that makes
-# a layer ideal or takes another figure.
-foreach {name value} $::env(LAYER_OHMS) {
-  dict set ohms $name $value
-}
-foreach name {M1 V1 M2 V2 M3 V3 M4 V4 M5 V5 M6 V6 M7 V7 M8 V8 M9} {
-  if {![dict exists $ohms $name]} {
-    puts "FAIL no resistance for $name"
-    exit 1
-  }
-  [$tech findLayer $name] setResistance [dict get $ohms $name]
-  puts [format "ohms %s %.4g" $name [dict get $ohms $name]]
-}
-set_debug_level PSM resistance 1
+source [file join [file dirname [info script]] layer_ohms.tcl]
 
 # supplies
 set volts $::env(SUPPLY_VOLTS)
@@ -120,58 +89,7 @@ if {[llength $blocks] > 0} {
 }
 set expected_mw [expr {$power + [llength $blocks] * $block_mw}]
 
-# feed points
-# With a bump list each net is fed at one square of the landing's width on
-# M9 at every bump of that net, and otherwise over the block pins, which
-# must all lie on the net's highest layer.
-set sources [dict create]
-foreach net {VDD VSS} {
-  if {$::env(BUMPS) ne ""} {
-    set file [open $::env(BUMPS)]
-    set header [gets $file]
-    if {$header ne "site,net,x_um,y_um"} {
-      puts "FAIL $::env(BUMPS) header not understood: $header"
-      exit 1
-    }
-    set vsrc [open $::env(OUT_DIR)/$net.vsrc w]
-    while {[gets $file line] >= 0} {
-      lassign [split $line ,] site bump_net x y
-      if {$bump_net eq $net} {
-        puts $vsrc "$x, $y, $::env(SOURCE_SIZE), [expr {$net eq "VDD" ? $volts : 0.0}]"
-        dict incr sources $net
-      }
-    }
-    close $file
-    close $vsrc
-  } else {
-    set pin_layers {}
-    foreach term [[$block findNet $net] getBTerms] {
-      foreach pin [$term getBPins] {
-        foreach box [$pin getBoxes] {
-          lappend pin_layers [[$box getTechLayer] getRoutingLevel]
-          dict incr sources $net
-        }
-      }
-    }
-    set wire_levels {}
-    foreach wire [[$block findNet $net] getSWires] {
-      foreach box [$wire getWires] {
-        if {![$box isVia]} {
-          lappend wire_levels [[$box getTechLayer] getRoutingLevel]
-        }
-      }
-    }
-    if {[llength [lsort -unique $pin_layers]] != 1
-        || [lindex $pin_layers 0] != [tcl::mathfunc::max {*}$wire_levels]} {
-      puts "FAIL the pins of $net are not all on its highest layer: levels [lsort -unique $pin_layers]"
-      exit 1
-    }
-  }
-  if {![dict exists $sources $net]} {
-    puts "FAIL no feed point for $net"
-    exit 1
-  }
-}
+source [file join [file dirname [info script]] feed_points.tcl]
 
 # solution of each rail
 set result [open $::env(OUT_DIR)/result.new w]

@@ -124,6 +124,8 @@ parser.add_argument("--slices", type=int, required=True)
 parser.add_argument("--margin", type=float, required=True)
 parser.add_argument("--limit", type=float, required=True)
 parser.add_argument("--calibration-tolerance", type=float, required=True)
+parser.add_argument("--flat", required=True,
+                    help="solution of the top and its slices as one grid, with every clock gate open")
 arguments = parser.parse_args()
 
 results = {
@@ -216,6 +218,33 @@ for net in NETS:
     print(f"{net}: figure {figure:.4f}%, scaled by the calibration {scaled:.4f}%, "
           f"plain sum of the levels' worst {top_worst_pct + slice_pct:.4f}%, limit {arguments.limit}%")
     print()
+
+# The same case solved as one grid: the top's drop over each slice follows
+# the slice's own current, pin by pin, rather than the sum of two solutions.
+flat = read_result(arguments.flat, "open")
+if flat["level"] != "flat":
+    fail(f"{arguments.flat}: a solution of {flat['level']}, not of both levels as one grid")
+if abs(flat["power_mw"] - block_open) > 0.01 * block_open:
+    fail(f"{arguments.flat}: solved at {flat['power_mw']} mW, the levels give {block_open:.3f} mW")
+print(f"drop at {margin} times the power with every clock gate open, both levels as one grid "
+      f"({flat['power_mw']:.3f} mW)")
+print(f"{'net':<6}{'part':<11}{'worst %':>9}  at")
+for net in NETS:
+    flat_drops = drops[("flat", net)] = read_drops(flat, net)
+    parts = {}
+    flattened = set(flat.get("flattened", "").split(","))
+    for drop in flat_drops:
+        part = drop[1].split("/", 1)[0]
+        part = part if part in flattened else "top cells"
+        parts[part] = max(parts.get(part, drop), drop)
+    if len(parts) != arguments.slices + 1 or "top cells" not in parts:
+        fail(f"{arguments.flat}: {net} has cells of {len(parts)} parts, expected the top's and {arguments.slices} slices'")
+    for part, worst in sorted(parts.items()):
+        print(f"{net:<6}{part:<11}{margin * percent(worst[0], flat):>9.4f}  {worst[1]} ({worst[2]:.3f}, {worst[3]:.3f})")
+    flat_pct = margin * percent(max(flat_drops)[0], flat)
+    worst_rail = max(worst_rail, flat_pct)
+    print(f"{net}: one grid {flat_pct:.4f}%, limit {arguments.limit}%")
+print()
 
 status = 0
 if off:

@@ -92,7 +92,7 @@ The interface specification carries each fix, and the RTL was changed for S1 and
    * - S4
      - A load has two valids, ``ld_op`` on the operation bus and ``ld_valid`` with the data. The case of one without the other was worked through.
      - no fault
-     - None needed. The interface specification already writes a load only when both are 1 at one edge, and the RTL does so.
+     - No change to the design. The interface specification already wrote a load only when both are 1 at one edge, and the RTL does so. The specification now also states that a lone valid is not reported and that the sender must present both at one edge, and the integration notes' issue rules repeat it.
      - Directed test ``directed_load_valids`` in run ``directed``, which offers ``ld_op`` alone and ``ld_valid`` alone with other data, in one word and split over two, then both together. The entry is unchanged by the lone valids (``load_lone_valid_ignored``) and written by both (``load_both_valids_written``), and the first-error record and the five counters do not change (``load_valids_no_events``). It passes on the RTL as it stands, in the sign-off command's bench at both levels.
 
 Case S3 of the second review
@@ -106,4 +106,6 @@ The same solver with the workload's activity alone must agree with sign-off's dr
 
 On the current layouts the slice's worst point moves into the register file's clock leaves, where the drop rises 11.5 times against 2.49 times in power.
 On the layouts of the previous whole runs the held figure was 2.17% on VDD and 2.21% on VSS, both at the pins of ``u_slice_6`` (run record Drop by location at the all-gates-open power), 2.13% and 2.12% after the rebuild for the second review (run record Rebuild after the second plan review), and on the final layouts 2.02% and 2.04% (run record Slice core between placement and routing), so the requirement is met.
-The spread of the top's drop over the area of a slice is not in the figure, because the solver ties a slice's pins to one node, and it stays open.
+The top's solver ties a slice's pins to one node, so the sum leaves out the spread of the top's drop over a slice's area.
+The check therefore also solves both levels as one grid, each slice's cells and supply wiring in place of its block and each cell with its own power, and holds that figure to 3% as well.
+On the final layouts the one grid reads 1.66% on VDD and 1.89% on VSS, below the sum on both rails, with the worst points at the register file's clock gates of ``u_slice_4`` and ``u_slice_6`` (run record Drop of both levels as one grid).

@@ -167,10 +167,10 @@ The power and drop figures below are from the workload run at TT.
      - 0.789% on VDD and 0.615% on VSS, within the top's share of 1.1%
    * - drop at 1.25 times the all-gates-open power
      - 0.40% on VDD and 0.47% on VSS in the slice alone
-     - 2.02% on VDD and 2.04% on VSS, both levels added, against 3%
+     - 2.02% on VDD and 2.04% on VSS, both levels added, and 1.66% and 1.89% with both levels solved as one grid, against 3%
    * - run record
      - Slice core between placement and routing
-     - Slice core between placement and routing
+     - Slice core between placement and routing; Drop of both levels as one grid
 
 Issue rules
 -----------
@@ -178,3 +178,5 @@ Issue rules
 The block has no stall, interlock or bypass.
 Issue logic must space dependent operations by the fixed latencies that the interface specification gives in section Timing.
 When both retry channels request in one cycle, the recovery unit must take the execute retry first, as that specification's section Checks states.
+A load to the destination of a pending execute must be accepted at least four cycles after that execute, or the execute's result replaces it (interface specification, section Timing).
+Issue and the load unit must present ``ld_op`` and ``ld_valid`` at the same edge: either valid alone writes nothing and is not reported.

@@ -212,7 +212,8 @@ Bit 63 is reserved and ignored.
      - reserved: the execute field is ignored as if ``ex_valid`` were 0
 
 A load write takes place when ``ld_op`` and ``ld_valid`` are both 1 at the same edge.
-Either one alone does nothing.
+Either one alone does nothing: no entry is written, and no error, counter or retry request records it.
+The sender must therefore present the load's operation and its data at the same edge; a load whose two valids arrive at different edges is lost without a report.
 
 Timing
 ------

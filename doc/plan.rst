@@ -509,7 +509,8 @@ Static drop is linear in the load current, so the factor 1.25 applies to the sol
 On the final layouts (run record Slice core between placement and routing) every gate open raises a slice from 4.38 to 12.62 mW and the top's own cells from 13.34 to 14.38 mW.
 The worst point at 1.25 times that power is 2.02% on VDD, the top's drop at the pins of ``u_slice_4`` (1.62%) and the slice's own (0.40%), and 2.04% on VSS at ``u_slice_6`` (1.57% and 0.47%), within the 3% of the requirement.
 The solver reproduced sign-off's drop at the workload on all four rails.
-The spread of the top's drop over a slice's area is not in the figure, because a slice's pins are one node to the top's solver, as they are to sign-off.
+A slice's pins are one node to the top's solver, as they are to sign-off, so that sum leaves out the spread of the top's drop over a slice's area.
+Solved as one grid, with each slice's cells and supply wiring in place of its block, the drop at 1.25 times is 1.66% on VDD and 1.89% on VSS, below the sum, and the check holds both (run record Drop of both levels as one grid).
 
 
 Budgets
@@ -827,8 +828,8 @@ Every miss would stand in ``signoff/pending`` with its figure, and none is open.
      - pass at both levels
      - Top scan and placement, and Scan shift and reset simulation, which reads the check of each level
    * - drop at 1.25 times the all-gates-open power
-     - 2.02% on VDD and 2.04% on VSS, against 3%
-     - Slice core between placement and routing
+     - 2.02% on VDD and 2.04% on VSS as the sum of the levels, 1.66% and 1.89% as one grid, against 3%
+     - Slice core between placement and routing; Drop of both levels as one grid
    * - SLVT count on the final netlists
      - no recorded run, open
      -

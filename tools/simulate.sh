@@ -33,12 +33,18 @@ timeout "${SIM_WALL_S:-600}" poppy sim --top "$top" --seed 1 --threads "$threads
 status=$?
 seconds=$(( $(date +%s) - start ))
 
-verdict=$(grep -E '^(PASS|FAIL) ' "$log" | tail -1)
+# A verdict line is "PASS detail" or "FAIL detail", or the testbench's own
+# "BENCH PASS" or "BENCH FAIL", which poppy ends with exit 0 either way.
+verdict=$(grep -E '^(PASS|FAIL) |^BENCH (PASS|FAIL)$' "$log" | tail -1)
+case "$verdict" in
+  "BENCH PASS") verdict="PASS testbench verdict" ;;
+  "BENCH FAIL") verdict="FAIL testbench verdict, $(grep -c '^MISMATCH' "$log") mismatch lines" ;;
+esac
 if [ $status -eq 0 ] && [ "${verdict#PASS}" != "$verdict" ]; then
   echo "PASS $name: ${verdict#PASS }, ${seconds} s"
   exit 0
 fi
-grep -E '^(chain|edge|error|Error|ERROR)|: error' "$log" | head -20
+grep -E '^(chain|edge|error|Error|ERROR|MISMATCH)|: error' "$log" | head -20
 if [ $status -eq 124 ]; then
   echo "FAIL $name: time-out after ${seconds} s"
 elif [ -n "$verdict" ]; then

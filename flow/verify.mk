@@ -8,9 +8,11 @@ CELL_MODEL_DIR := $(PLATFORM_DIR)/verilog/stdcell
 CELL_MODELS := $(foreach group,AO_RVT_TT_201020 INVBUF_RVT_TT_201020 OA_RVT_TT_201020 SEQ_RVT_TT_220101 SIMPLE_RVT_TT_201020,\
   $(CELL_MODEL_DIR)/asap7sc7p5t_$(group).v)
 
-.PHONY: verify scan-shift-slice scan-shift-top check-scan-shift-fault reset-rtl reset-netlist check-reset-fault
+.PHONY: verify scan-shift-slice scan-shift-top check-scan-shift-fault reset-rtl reset-netlist check-reset-fault \
+  bench-four-state check-bench-four-state-fault
 
-verify: scan-shift-slice scan-shift-top check-scan-shift-fault reset-rtl reset-netlist check-reset-fault
+verify: scan-shift-slice scan-shift-top check-scan-shift-fault reset-rtl reset-netlist check-reset-fault \
+  bench-four-state check-bench-four-state-fault
 
 # final netlists of both levels, written from the filled databases
 $(VERIFY_DIR)/vrf_slice.v: $(SLICE_DIR)/5_3_fill.odb flow/scan_shift/netlist.tcl
@@ -88,3 +90,36 @@ check-reset-fault: $(TOP_RTL) $(RESET_TB) tests/cases/reset_st_valid_unreset.pat
 	! $(VERIFY_SIM) reset-fault $(RESET_FAULT_DIR)/reset.log vrf_reset_tb $(RESET_TB) \
 	  $(addprefix $(RESET_FAULT_DIR)/,$(TOP_RTL))
 	grep "^FAIL reset: " $(RESET_FAULT_DIR)/reset.log
+
+# Every run of the testbench, in four states on the RTL of the top, beside
+# the sign-off bench's two-state runs: a register that starts unknown and
+# reaches a checked output fails a run.
+BENCH_FILES := model/vrf_model.sv tb/vrf_tb.sv
+BENCH_DIR := $(VERIFY_DIR)/bench
+
+define bench_runs
+	rm -rf $(2) && mkdir -p $(2)
+	n=0; failed=0; while read -r arguments; do \
+	  n=$$((n + 1)); \
+	  $(VERIFY_SIM) bench-$$n $(2)/run$$n.log vrf_tb $(1) $(BENCH_FILES) $(3) $$arguments || failed=$$((failed + 1)); \
+	done < tb/runs.txt; \
+	echo "$$n runs, $$failed failed"; [ $$n -gt 0 ] && [ $$failed -eq 0 ]
+endef
+
+bench-four-state: $(TOP_RTL) $(BENCH_FILES) tb/runs.txt
+	$(call bench_runs,$(TOP_RTL),$(BENCH_DIR))
+
+# The runs must fail on a copy of the RTL whose event counters have lost
+# their reset: they read as unknown until an event or a clear.
+BENCH_FAULT_DIR := $(VERIFY_DIR)/faults/count_unreset
+
+check-bench-four-state-fault: $(TOP_RTL) $(BENCH_FILES) tb/runs.txt tests/cases/count_unreset.patch
+	rm -rf $(BENCH_FAULT_DIR) && mkdir -p $(BENCH_FAULT_DIR)
+	cp -r rtl $(BENCH_FAULT_DIR)/rtl
+	patch -d $(BENCH_FAULT_DIR) -p1 < tests/cases/count_unreset.patch
+	! $(VERIFY_SIM) bench-fault $(BENCH_FAULT_DIR)/directed.log vrf_tb \
+	  $(addprefix $(BENCH_FAULT_DIR)/,$(TOP_RTL)) $(BENCH_FILES) +test=directed +seed=1 \
+	  > $(BENCH_FAULT_DIR)/verdict.log
+	cat $(BENCH_FAULT_DIR)/verdict.log
+	grep "^FAIL bench-fault: testbench verdict" $(BENCH_FAULT_DIR)/verdict.log
+	grep -m 1 "^MISMATCH .*reg_rdata 0000xxxx" $(BENCH_FAULT_DIR)/directed.log

@@ -26,6 +26,7 @@ step() {
 }
 
 step function-top signoff run signoff/vrf_top.toml --only lock,design,bench,coverage,mutants -j 8 --out "$out/vrf_top.function"
+step bench-four-state make bench-four-state check-bench-four-state-fault
 step function-slice signoff run signoff/vrf_slice.toml --only lock,design,bench,coverage,mutants -j 8 --out "$out/vrf_slice.function"
 step place-slice make place-slice
 step flow-faults-slice make check-faults-slice

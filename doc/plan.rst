@@ -787,7 +787,7 @@ The bench has a watchdog, at most twelve runs, and less than 40 seconds of simul
 
 Sign-off is the ``signoff`` command, configured in ``signoff/`` for each level.
 It checks the bench on the RTL and the netlists, coverage and mutants, equivalence, crossings, timing in both modes at both corners, the layout, the power grid and IR drop, DRC and LVS.
-The project's own scripts cover the rest: a scan shift simulation through every chain, a short four-state simulation in which no control output is unknown after reset, flat timing across both levels, the floorplan and scan check (utilization, keep-out, pin sides, slice orientation, chains and synchronizer exclusion, routing layers), the IR-drop scaling script, and the SLVT count.
+The project's own scripts cover the rest: a scan shift simulation through every chain, a short four-state simulation in which no control output is unknown after reset, every testbench run again in four states on the RTL, flat timing across both levels, the floorplan and scan check (utilization, keep-out, pin sides, slice orientation, chains and synchronizer exclusion, routing layers), the IR-drop scaling script, and the SLVT count.
 
 CI runs the sign-off command on the lock, design and bench groups, adds mutants from the first landing whose bench passes and coverage from RTL freeze, runs the early check on every level, runs the flow through global placement with the floorplan and scan check, and proves that placed netlist equal to the RTL.
 ``make signoff`` rebuilds both levels from a clean checkout to GDS and runs the command and the scripts.
@@ -821,6 +821,9 @@ Every miss would stand in ``signoff/pending`` with its figure, and none is open.
    * - four-state reset simulation
      - pass on the RTL and on the routed top's netlist
      - Scan shift and reset simulation, and Rebuild after the second plan review
+   * - every testbench run in four states on the top's RTL
+     - 11 of 11 pass; a copy whose event counters lost their reset fails
+     - Testbench in four states
    * - flat timing across both levels
      - +6.2 ps setup at SS and +8.9 ps hold at FF, in both modes, on the final layouts
      - Slice core between placement and routing
@@ -831,8 +834,8 @@ Every miss would stand in ``signoff/pending`` with its figure, and none is open.
      - 2.02% on VDD and 2.04% on VSS as the sum of the levels, 1.66% and 1.89% as one grid, against 3%
      - Slice core between placement and routing; Drop of both levels as one grid
    * - SLVT count on the final netlists
-     - no recorded run, open
-     -
+     - slice 1.7%, top 6.4%, against 35%
+     - Slice core between placement and routing
 
 The top's first whole run failed structure on the lockup latch and on 23 inputs that nothing reads, and crossings on a ``shift`` entry for ``scan_en`` that no longer matched, and these are now listed in its configuration with their reasons (commit a418de4).
 It failed levels because the slice had not yet signed off when it ran, and IR drop as the Power grid section gives.

@@ -57,3 +57,4 @@ top-bands,uncommitted,top routed and filled (extracted),5.6,0.0,7.1,0,0,2780.0,2
 2026-12-24-slice-core-resize,888feae,top routed and filled (extracted),4.4,0.0,8.9,0,0,2854.4,22250,,,
 2026-12-24-slice-core-resize,888feae,top whole sign-off (SIGNOFF PASS),16.5,0.0,9.0,0,0,2854.4,22250,,,
 2026-12-24-one-grid-drop,9e3771a,drop at 1.25x all-gates-open both levels as one grid (VDD 1.657% VSS 1.890%),,,,,,,,,,
+2026-12-24-bench-four-state,160e739,testbench 11 runs in four states on the top RTL (11 pass),,,,,,,,,,

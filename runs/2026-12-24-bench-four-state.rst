@@ -1,0 +1,23 @@
+Testbench in four states
+========================
+
+The sign-off command runs the testbench in a two-state simulation.
+A register without a reset then starts at a known value, and an unknown that reaches a checked output goes unseen.
+``make bench-four-state`` runs every line of ``tb/runs.txt`` in the four-state simulator on the top's RTL, with the reference model and the testbench unchanged, starting every register unknown.
+The testbench compares every output with ``!==``, so an unknown on a checked output is a mismatch.
+The simulation script now takes the testbench's ``BENCH PASS`` and ``BENCH FAIL`` lines as its verdict; before, it read only lines that start with PASS or FAIL, and the main testbench could not run through it.
+
+Run at commit 160e739, four threads:
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - result
+   * - ``directed``, ``workload``, ``inject``, ``saturate``, ``regport``, ``r1_reset_core``, ``r4_reset_transfer``, ``reset_reg``, ``reset_both``, ``random`` (seeds 11 and 12)
+     - 11 of 11 pass, 0 mismatches, 1 to 2 s each
+   * - fault case ``check-bench-four-state-fault``: the RTL with ``tests/cases/count_unreset.patch``, whose five event counters lose their reset
+     - ``directed`` fails with 40 mismatch lines, the first ``reg_rdata 0000xxxx, expected 00000000`` at edge 1393
+
+The fault case was not run in the two-state bench, so whether that bench also misses it is not known.
+Both targets are part of ``make verify`` and of continuous integration.

@@ -19,5 +19,11 @@ Run at commit 160e739, four threads:
    * - fault case ``check-bench-four-state-fault``: the RTL with ``tests/cases/count_unreset.patch``, whose five event counters lose their reset
      - ``directed`` fails with 40 mismatch lines, the first ``reg_rdata 0000xxxx, expected 00000000`` at edge 1393
 
-The fault case was not run in the two-state bench, so whether that bench also misses it is not known.
+For comparison, the same testbench was built in a two-state simulation (Verilator, registers starting at 0) on the faulted copies, outside the project's targets:
+
+* With the counters' reset removed, the two-state ``directed`` run fails too: the counters count up from 0 while the reset holds their clock gates open and read 5.
+  This fault case therefore shows that the four-state step fails on a bad input, not that it alone finds this fault.
+* With the first-error record's reset removed (the reset taken out of the record's clock gate enable and of its clear), the four-state ``directed`` and ``regport`` runs fail on the first read of the record.
+  In two states 9 of the 11 runs pass, ``directed`` and ``regport`` among them, and only ``r1_reset_core`` and ``reset_both``, the runs that reset in mid-run or start from random values, fail.
+
 Both targets are part of ``make verify`` and of continuous integration.

@@ -35,11 +35,20 @@ $(VERIFY_DIR)/cell_variants.v: $(VERIFY_DIR)/vrf_slice.v $(VERIFY_DIR)/vrf_top.v
 SLICE_FLOORPLAN_LOG := $(SLICE_DIR)/check_floorplan.log
 TOP_FLOORPLAN_LOG := $(TOP_DIR)/check_floorplan.log
 
-$(VERIFY_DIR)/slice.plusargs: $(VERIFY_DIR)/vrf_slice.v flow/scan_shift/trace_chains.py FORCE
+# The floorplan checks of the placed layouts give the chain lengths, and a
+# build that has not run them runs them here.
+$(SLICE_FLOORPLAN_LOG): $(SLICE_DIR)/3_place.odb
+	$(MAKE) --no-print-directory check-floorplan-slice
+
+$(TOP_FLOORPLAN_LOG): $(TOP_DIR)/3_place.odb
+	$(MAKE) --no-print-directory check-floorplan-top
+
+$(VERIFY_DIR)/slice.plusargs: $(VERIFY_DIR)/vrf_slice.v flow/scan_shift/trace_chains.py $(SLICE_FLOORPLAN_LOG) FORCE
 	python3 flow/scan_shift/trace_chains.py --netlist $< --top vrf_slice --chains 2 \
 	  --floorplan-log $(SLICE_FLOORPLAN_LOG) --plusargs $@ --report $(VERIFY_DIR)/slice.chains
 
-$(VERIFY_DIR)/top.plusargs: $(VERIFY_DIR)/vrf_slice.v $(VERIFY_DIR)/vrf_top.v flow/scan_shift/trace_chains.py FORCE
+$(VERIFY_DIR)/top.plusargs: $(VERIFY_DIR)/vrf_slice.v $(VERIFY_DIR)/vrf_top.v flow/scan_shift/trace_chains.py \
+  $(SLICE_FLOORPLAN_LOG) $(TOP_FLOORPLAN_LOG) FORCE
 	python3 flow/scan_shift/trace_chains.py --netlist $(VERIFY_DIR)/vrf_slice.v $(VERIFY_DIR)/vrf_top.v \
 	  --top vrf_top --chains 18 --block vrf_slice:2:$(SLICE_FLOORPLAN_LOG) \
 	  --floorplan-log $(TOP_FLOORPLAN_LOG) --plusargs $@ --report $(VERIFY_DIR)/top.chains
@@ -59,7 +68,7 @@ scan-shift-top: $(VERIFY_DIR)/top.plusargs $(VERIFY_NETLISTS)
 # low, although the chain's wiring still traces.
 SCAN_FAULT_DIR := $(VERIFY_DIR)/faults/scan_enable_cut
 
-check-scan-shift-fault: $(VERIFY_DIR)/vrf_slice.v $(VERIFY_DIR)/cell_variants.v
+check-scan-shift-fault: $(VERIFY_DIR)/vrf_slice.v $(VERIFY_DIR)/cell_variants.v $(SLICE_FLOORPLAN_LOG)
 	rm -rf $(SCAN_FAULT_DIR) && mkdir -p $(SCAN_FAULT_DIR)
 	python3 tests/cases/scan_enable_cut.py $(VERIFY_DIR)/vrf_slice.v $(SCAN_FAULT_DIR)/vrf_slice.v 1000
 	python3 flow/scan_shift/trace_chains.py --netlist $(SCAN_FAULT_DIR)/vrf_slice.v --top vrf_slice --chains 2 \

@@ -27,3 +27,14 @@ For comparison, the same testbench was built in a two-state simulation (Verilato
   In two states 9 of the 11 runs pass, ``directed`` and ``regport`` among them, and only ``r1_reset_core`` and ``reset_both``, the runs that reset in mid-run or start from random values, fail.
 
 Both targets are part of ``make verify`` and of continuous integration.
+
+Clean build
+-----------
+
+``make signoff`` in a clean clone at commit 902adfa, with an empty HOME, took 149 minutes.
+build-slice, build-top, both sign-off runs (SIGNOFF PASS, 27 and 30 passed, figures equal to the recorded ones), floorplan-final, flat-timing, power-gates-open (the drop log equal to the working tree's apart from paths) and power-faults passed.
+The scan-and-reset step failed: the scan trace reads the chain lengths from ``build/vrf_top/check_floorplan.log``, which only ``make check-floorplan-top`` wrote, and nothing in ``make signoff`` ran it.
+Commit 07f8d17 makes both placed layouts' floorplan check logs file targets of ``make verify``.
+``make verify`` in the same clone at 07f8d17 then ran the top's floorplan check (16 passed) and passed every step, the four-state bench and its fault case included.
+A second whole ``make signoff`` after the fix was not run.
+``.ci/run`` in a clean clone at 07f8d17 passed 11 of 11 steps in 22 minutes.

@@ -11,13 +11,11 @@ SLICE_SYNTH_RTL := $(patsubst rtl/vrf_clock_gate.sv,flow/cells/vrf_clock_gate.sv
 SLICE_DONT_USE := $(KIT_DONT_USE) DFFHQx4* DFFLQ* DHL* DLL*
 
 # floorplan
-SLICE_CORE_UTIL := 0.52
-# Cell area grows 5 to 6% from the synthesized netlist to placement and
-# another 5.5 to 7.3% from placement to routing, mostly in the clock tree.
-# Placed and routed slice are both held to 52% within 2 points, so the core
-# is sized for about 50.2% at placement: 1.075 gave a core of 72.9 um a side,
-# 50.9% placed and 54.6% routed, and 1.11 gave 49.0% placed.
-SLICE_CORE_GROWTH := 1.09
+# The core was sized at release 1.0 for about 50% utilization at placement
+# and 52.6% routed, and is frozen since: 73.44 um a side, 1,360 sites by
+# 136 rows. A size given on the command line must keep whole sites and row
+# pairs (0.054 um and 0.54 um).
+SLICE_CORE_SIZE := 73.44 73.44
 # staggered taps 25 um apart in each row keep every cell inside the kit's 30 um
 SLICE_TAP_DISTANCE := 25
 
@@ -71,7 +69,7 @@ synth-slice: $(SLICE_NETLIST)
 # floorplan, power grid, pins and scan flops
 $(SLICE_DIR)/2_1_floorplan.stamp: $(SLICE_NETLIST) FORCE
 	@$(STAMP) $@ $(SLICE_NETLIST) $(SLICE_SDC) $(SLICE_SETUP) flow/slice/floorplan.tcl "$(SLICE_DONT_USE)" \
-	  $(SLICE_CORE_UTIL) $(SLICE_CORE_GROWTH) $(SLICE_TAP_DISTANCE)
+	  "$(SLICE_CORE_SIZE)" $(SLICE_TAP_DISTANCE)
 
 $(SLICE_DIR)/2_2_pdn.stamp: $(SLICE_DIR)/2_1_floorplan.odb FORCE
 	@$(STAMP) $@ $< $(SLICE_SETUP) flow/slice/pdn.tcl "$(SLICE_PDN_M5)" "$(SLICE_PDN_M6)"
@@ -88,7 +86,7 @@ $(SLICE_DIR)/3_place.stamp: $(SLICE_DIR)/2_4_scan.odb FORCE
 
 $(SLICE_DIR)/2_1_floorplan.odb: $(SLICE_DIR)/2_1_floorplan.stamp
 	rm -f $@
-	env $(SLICE_ENV) CORE_UTIL=$(SLICE_CORE_UTIL) CORE_GROWTH=$(SLICE_CORE_GROWTH) TAP_DISTANCE=$(SLICE_TAP_DISTANCE) \
+	env $(SLICE_ENV) CORE_SIZE="$(SLICE_CORE_SIZE)" TAP_DISTANCE=$(SLICE_TAP_DISTANCE) \
 	  $(PNR) $(PNR_FLAGS) flow/slice/floorplan.tcl > $(SLICE_DIR)/2_1_floorplan.log 2>&1 \
 	  || { tail -20 $(SLICE_DIR)/2_1_floorplan.log; exit 1; }
 	cat $(SLICE_DIR)/floorplan.txt

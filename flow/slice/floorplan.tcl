@@ -30,21 +30,19 @@ foreach inst [$block getInsts] {
   set cell_area [expr {$cell_area + double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
 }
 
-# Square core for the target utilisation of cells and taps. The netlist is
-# grown by CORE_GROWTH for the repair and clock buffers still to come, so the
-# figure lands near the target once the tree is in.
-set util $::env(CORE_UTIL)
+# The core is given as its width and height, since the outline is frozen.
+# Both must be whole sites across and whole row pairs up.
+lassign $::env(CORE_SIZE) core_width core_height
 set tap_distance $::env(TAP_DISTANCE)
-set side [expr {sqrt($cell_area * $::env(CORE_GROWTH) / $util)}]
-for {set i 0} {$i < 4} {incr i} {
-  set taps [expr {($side / $row_height) * (ceil($side / $tap_distance) + 2)}]
-  set side [expr {sqrt(($cell_area * $::env(CORE_GROWTH) + $taps * $tap_width * $row_height) / $util)}]
+set pair [expr {2 * $row_height}]
+foreach {size step} [list $core_width $site_width $core_height $pair] {
+  set steps [expr {$size / $step}]
+  if {abs($steps - round($steps)) > 1e-6} {
+    error "core size $size is not a whole number of steps of $step um"
+  }
 }
 
-# whole sites across, whole row pairs up, and a margin of four rows for the pins
-set pair [expr {2 * $row_height}]
-set core_width [expr {ceil($side / $site_width) * $site_width}]
-set core_height [expr {ceil($side / $pair) * $pair}]
+# a margin of four rows for the pins
 set margin [expr {4 * $row_height}]
 set die_width [expr {$core_width + 2 * $margin}]
 set die_height [expr {$core_height + 2 * $margin}]

@@ -9,10 +9,12 @@ CELL_MODELS := $(foreach group,AO_RVT_TT_201020 INVBUF_RVT_TT_201020 OA_RVT_TT_2
   $(CELL_MODEL_DIR)/asap7sc7p5t_$(group).v)
 
 .PHONY: verify scan-shift-slice scan-shift-top check-scan-shift-fault reset-rtl reset-netlist check-reset-fault \
-  check-reset-netlist-fault bench-four-state check-bench-four-state-fault
+  check-reset-sync2-fault check-reset-netlist-fault check-reset-netlist-sync2-fault bench-four-state \
+  check-bench-four-state-fault
 
 verify: scan-shift-slice scan-shift-top check-scan-shift-fault reset-rtl reset-netlist check-reset-fault \
-  check-reset-netlist-fault bench-four-state check-bench-four-state-fault
+  check-reset-sync2-fault check-reset-netlist-fault check-reset-netlist-sync2-fault bench-four-state \
+  check-bench-four-state-fault
 
 # final netlists of both levels, written from the filled databases
 $(VERIFY_DIR)/vrf_slice.v: $(SLICE_DIR)/5_3_fill.odb flow/scan_shift/netlist.tcl
@@ -81,41 +83,88 @@ check-scan-shift-fault: $(VERIFY_DIR)/vrf_slice.v $(VERIFY_DIR)/cell_variants.v 
 # four-state reset of the top from an unknown start
 RESET_TB := tests/reset/vrf_reset_tb.sv
 
-reset-rtl: $(TOP_RTL) $(RESET_TB)
+# Both runs must bind a probe to every vrf_sync2 of the RTL, and the
+# testbench fails on any other count.
+SYNC2_PLUSARGS := $(VERIFY_DIR)/sync2.plusargs
+
+$(SYNC2_PLUSARGS): $(TOP_RTL) tests/reset/count_instances.py
 	mkdir -p $(VERIFY_DIR)
-	$(VERIFY_SIM) reset-rtl $(VERIFY_DIR)/reset_rtl.log vrf_reset_tb $(RESET_TB) $(TOP_RTL)
+	python3 tests/reset/count_instances.py --top vrf_top --module vrf_sync2 --plusarg sync2_instances \
+	  --out $@ --list $(VERIFY_DIR)/sync2.instances $(TOP_RTL)
+
+reset-rtl: $(TOP_RTL) $(RESET_TB) $(SYNC2_PLUSARGS)
+	$(VERIFY_SIM) reset-rtl $(VERIFY_DIR)/reset_rtl.log vrf_reset_tb --args $(SYNC2_PLUSARGS) $(RESET_TB) $(TOP_RTL)
 
 RESET_NETLIST_PROBES := tests/reset/vrf_reset_netlist_probes.sv
 
-reset-netlist: $(VERIFY_NETLISTS) $(RESET_TB) $(RESET_NETLIST_PROBES)
-	$(VERIFY_SIM) reset-netlist $(VERIFY_DIR)/reset_netlist.log vrf_reset_tb --gates $(RESET_TB) \
-	  $(RESET_NETLIST_PROBES) $(VERIFY_NETLISTS)
+reset-netlist: $(VERIFY_NETLISTS) $(RESET_TB) $(RESET_NETLIST_PROBES) $(SYNC2_PLUSARGS)
+	$(VERIFY_SIM) reset-netlist $(VERIFY_DIR)/reset_netlist.log vrf_reset_tb --gates --args $(SYNC2_PLUSARGS) \
+	  $(RESET_TB) $(RESET_NETLIST_PROBES) $(VERIFY_NETLISTS)
 
 # The same run must fail on a copy of the RTL whose st_valid register has
 # lost its reset.
 RESET_FAULT_DIR := $(VERIFY_DIR)/faults/st_valid_unreset
 
-check-reset-fault: $(TOP_RTL) $(RESET_TB) tests/cases/reset_st_valid_unreset.patch
+check-reset-fault: $(TOP_RTL) $(RESET_TB) $(SYNC2_PLUSARGS) tests/cases/reset_st_valid_unreset.patch
 	rm -rf $(RESET_FAULT_DIR) && mkdir -p $(RESET_FAULT_DIR)
 	cp -r rtl $(RESET_FAULT_DIR)/rtl
 	patch -d $(RESET_FAULT_DIR) -p1 < tests/cases/reset_st_valid_unreset.patch
-	! $(VERIFY_SIM) reset-fault $(RESET_FAULT_DIR)/reset.log vrf_reset_tb $(RESET_TB) \
+	! $(VERIFY_SIM) reset-fault $(RESET_FAULT_DIR)/reset.log vrf_reset_tb --args $(SYNC2_PLUSARGS) $(RESET_TB) \
 	  $(addprefix $(RESET_FAULT_DIR)/,$(TOP_RTL))
 	grep "^FAIL reset: " $(RESET_FAULT_DIR)/reset.log
+
+# It must also fail on a copy of the RTL whose vrf_sync2 second stage has
+# lost its clear, which keeps the unknown start of the request synchronizer
+# into the handshake reset.
+RESET_SYNC2_FAULT_DIR := $(VERIFY_DIR)/faults/sync2_stage2_unreset
+
+check-reset-sync2-fault: $(TOP_RTL) $(RESET_TB) $(SYNC2_PLUSARGS) tests/cases/reset_sync2_stage2_unreset.patch
+	rm -rf $(RESET_SYNC2_FAULT_DIR) && mkdir -p $(RESET_SYNC2_FAULT_DIR)
+	cp -r rtl $(RESET_SYNC2_FAULT_DIR)/rtl
+	patch -d $(RESET_SYNC2_FAULT_DIR) -p1 < tests/cases/reset_sync2_stage2_unreset.patch
+	! $(VERIFY_SIM) reset-sync2-fault $(RESET_SYNC2_FAULT_DIR)/reset.log vrf_reset_tb --args $(SYNC2_PLUSARGS) \
+	  $(RESET_TB) $(addprefix $(RESET_SYNC2_FAULT_DIR)/,$(TOP_RTL))
+	grep "^FAIL reset: " $(RESET_SYNC2_FAULT_DIR)/reset.log
+	grep -m 1 "u_req_sync.u_probe.sync2_reset_value: q x" $(RESET_SYNC2_FAULT_DIR)/reset.log
 
 # The netlist run must fail on a copy of the routed top whose core reset
 # synchronizer asserts asynchronously, as it did before the fix for review case S1.
 RESET_NETLIST_FAULT_DIR := $(VERIFY_DIR)/faults/reset_sync_async_assert
 
-check-reset-netlist-fault: $(VERIFY_NETLISTS) $(RESET_TB) $(RESET_NETLIST_PROBES) \
+check-reset-netlist-fault: $(VERIFY_NETLISTS) $(RESET_TB) $(RESET_NETLIST_PROBES) $(SYNC2_PLUSARGS) \
   tests/cases/reset_sync_async_assert.py
 	rm -rf $(RESET_NETLIST_FAULT_DIR) && mkdir -p $(RESET_NETLIST_FAULT_DIR)
 	python3 tests/cases/reset_sync_async_assert.py $(VERIFY_DIR)/vrf_top.v $(RESET_NETLIST_FAULT_DIR)/vrf_top.v \
 	  u_reset_dist.u_reset_sync.stage2 rst_n
-	! $(VERIFY_SIM) reset-netlist-fault $(RESET_NETLIST_FAULT_DIR)/reset.log vrf_reset_tb --gates $(RESET_TB) \
-	  $(RESET_NETLIST_PROBES) $(RESET_NETLIST_FAULT_DIR)/vrf_top.v $(VERIFY_DIR)/vrf_slice.v $(VERIFY_DIR)/cell_variants.v
+	! $(VERIFY_SIM) reset-netlist-fault $(RESET_NETLIST_FAULT_DIR)/reset.log vrf_reset_tb --gates \
+	  --args $(SYNC2_PLUSARGS) $(RESET_TB) $(RESET_NETLIST_PROBES) $(RESET_NETLIST_FAULT_DIR)/vrf_top.v \
+	  $(VERIFY_DIR)/vrf_slice.v $(VERIFY_DIR)/cell_variants.v
 	grep "^FAIL reset: " $(RESET_NETLIST_FAULT_DIR)/reset.log
 	grep -m 1 "u_core_reset_sync.reset_sync_at_clock_edge: rst_sync_n went to 0" $(RESET_NETLIST_FAULT_DIR)/reset.log
+
+# The netlist run must fail on a copy of the routed top whose request
+# synchronizer's second flop takes the first with no clear, and on a copy of
+# the netlist probes that has lost the acknowledge synchronizer's probe.
+RESET_NETLIST_SYNC2_FAULT_DIR := $(VERIFY_DIR)/faults/sync2_clear_removed
+RESET_PROBE_DROPPED_DIR := $(VERIFY_DIR)/faults/sync2_probe_dropped
+
+check-reset-netlist-sync2-fault: $(VERIFY_NETLISTS) $(RESET_TB) $(RESET_NETLIST_PROBES) $(SYNC2_PLUSARGS) \
+  tests/cases/sync2_clear_removed.py tests/cases/netlist_probe_dropped.py
+	rm -rf $(RESET_NETLIST_SYNC2_FAULT_DIR) && mkdir -p $(RESET_NETLIST_SYNC2_FAULT_DIR)
+	python3 tests/cases/sync2_clear_removed.py $(VERIFY_DIR)/vrf_top.v $(RESET_NETLIST_SYNC2_FAULT_DIR)/vrf_top.v \
+	  u_regport.u_req_sync
+	! $(VERIFY_SIM) reset-netlist-sync2-fault $(RESET_NETLIST_SYNC2_FAULT_DIR)/reset.log vrf_reset_tb --gates \
+	  --args $(SYNC2_PLUSARGS) $(RESET_TB) $(RESET_NETLIST_PROBES) $(RESET_NETLIST_SYNC2_FAULT_DIR)/vrf_top.v \
+	  $(VERIFY_DIR)/vrf_slice.v $(VERIFY_DIR)/cell_variants.v
+	grep "^FAIL reset: " $(RESET_NETLIST_SYNC2_FAULT_DIR)/reset.log
+	grep -m 1 "u_req_sync.sync2_reset_value: q x" $(RESET_NETLIST_SYNC2_FAULT_DIR)/reset.log
+	rm -rf $(RESET_PROBE_DROPPED_DIR) && mkdir -p $(RESET_PROBE_DROPPED_DIR)
+	python3 tests/cases/netlist_probe_dropped.py $(RESET_NETLIST_PROBES) \
+	  $(RESET_PROBE_DROPPED_DIR)/vrf_reset_netlist_probes.sv u_ack_sync
+	! $(VERIFY_SIM) reset-probe-dropped $(RESET_PROBE_DROPPED_DIR)/reset.log vrf_reset_tb --gates \
+	  --args $(SYNC2_PLUSARGS) $(RESET_TB) $(RESET_PROBE_DROPPED_DIR)/vrf_reset_netlist_probes.sv $(VERIFY_NETLISTS)
+	grep "^FAIL reset: " $(RESET_PROBE_DROPPED_DIR)/reset.log
+	grep -m 1 "vrf_sync2 probes bound for" $(RESET_PROBE_DROPPED_DIR)/reset.log
 
 # Every run of the testbench, in four states on the RTL of the top, beside
 # the sign-off bench's two-state runs: a register that starts unknown and

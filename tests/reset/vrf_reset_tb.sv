@@ -73,6 +73,94 @@ module vrf_reset_dist_probe #(
 
 endmodule
 
+// Probe of a request or acknowledge synchronizer (vrf_sync2). Its clear
+// comes from the reset synchronizer of its own clock, so when that samples
+// the reset pin low at edge n, both stages are cleared at n+2 and q reads 0
+// after edges n+2 and n+3.
+module vrf_sync2_probe (
+  input logic clk,
+  input logic reset_n,
+  input logic scan_mode,
+  input logic d,
+  input logic q
+);
+
+  realtime last_rise = 0;
+  realtime last_reset_change = -1;
+  realtime last_input_change = -1;
+  logic [3:0] reset_sampled = 'x;
+  bit [3:0] reset_open = '1;
+  logic [1:0] input_sampled = 'x;
+  bit [1:0] input_open = '1;
+  int changes = 0;
+  int reset_samples = 0;
+  int transfer_samples = 0;
+  int ones = 0;
+
+  initial
+    vrf_reset_tb.sync2_probes++;
+
+  // samples at the last rising edges, newest in bit 0
+  always @(posedge clk) begin
+    last_rise = $realtime;
+    reset_sampled = {reset_sampled[2:0], reset_n};
+    reset_open = {reset_open[2:0], last_reset_change == $realtime};
+    input_sampled = {input_sampled[0], d};
+    input_open = {input_open[0], last_input_change == $realtime};
+  end
+
+  always @(reset_n) begin
+    last_reset_change = $realtime;
+    if ($realtime == last_rise)
+      reset_open[0] = 1;
+  end
+
+  always @(d) begin
+    last_input_change = $realtime;
+    if ($realtime == last_rise)
+      input_open[0] = 1;
+  end
+
+  always @(q)
+    if (scan_mode === 1'b0 && $realtime > 0) begin
+      changes++;
+      vrf_reset_tb.sync2_changes++;
+      sync2_at_clock_edge: assert ($realtime == last_rise)
+        else vrf_reset_tb.fail($sformatf("%m: q went to %b %0.3f ns after a rising edge of its clock",
+                                         q, $realtime - last_rise));
+    end
+
+  // Unknown d does not excuse q in reset, which catches a stage that has
+  // lost its clear and still holds the unknown start.
+  always @(negedge clk)
+    if (scan_mode === 1'b0) begin
+      if (reset_sampled[2] === 1'b0 && !reset_open[2] || reset_sampled[3] === 1'b0 && !reset_open[3]) begin
+        reset_samples++;
+        vrf_reset_tb.sync2_samples++;
+        sync2_reset_value: assert (q === 1'b0)
+          else vrf_reset_tb.fail($sformatf("%m: q %b, but the reset pin was low three or four rising edges before",
+                                           q));
+      end else if (reset_sampled[3:2] === 2'b11 && reset_open[3:2] == 2'b00 && !$isunknown(input_sampled[1])
+                   && !input_open[1]) begin
+        transfer_samples++;
+        vrf_reset_tb.sync2_samples++;
+        ones += input_sampled[1];
+        sync2_two_stages: assert (q === input_sampled[1])
+          else vrf_reset_tb.fail($sformatf("%m: q %b, but d was %b two rising edges before", q,
+                                           input_sampled[1]));
+      end
+    end
+
+  always @(vrf_reset_tb.closing) begin
+    $display("%m: %0d output changes, %0d samples in reset, %0d samples out of reset, %0d of them with d at 1",
+             changes, reset_samples, transfer_samples, ones);
+    if (changes == 0 || reset_samples == 0 || ones == 0)
+      vrf_reset_tb.fail($sformatf("%m: %0d output changes, %0d samples in reset and %0d samples of d at 1",
+                                  changes, reset_samples, ones));
+  end
+
+endmodule
+
 // Register file contents are not reset, so every register that an
 // operation reads here is loaded first.
 module vrf_reset_tb;
@@ -108,6 +196,8 @@ module vrf_reset_tb;
 
   bind vrf_reset_sync vrf_reset_sync_probe u_probe (.clk, .rst_n, .scan_mode, .rst_sync_n);
   bind vrf_reset_dist vrf_reset_dist_probe u_probe (.scan_mode, .column_rst);
+  bind vrf_sync2 vrf_sync2_probe u_probe (.clk, .reset_n(vrf_reset_tb.rst_reg_n), .scan_mode(vrf_reset_tb.scan_mode),
+                                         .d, .q);
 
   // 1.2 GHz core clock, 100 MHz register clock on its own phase
   always begin
@@ -124,6 +214,11 @@ module vrf_reset_tb;
   int probes = 0;
   int sync_changes = 0;
   int sync_samples = 0;
+  int sync2_probes = 0;
+  int sync2_instances = 0;
+  int sync2_changes = 0;
+  int sync2_samples = 0;
+  event closing;
   int core_samples = 0;
   int port_samples = 0;
   bit core_checked = 0;
@@ -339,13 +434,22 @@ module vrf_reset_tb;
       fail($sformatf("%0d reset probes bound, expected 4, with %0d synchronizer output changes and %0d samples",
                      probes, sync_changes, sync_samples));
 
+    // one request or acknowledge probe for every vrf_sync2 of the design
+    -> closing;
+    #1;
+    if (!$value$plusargs("sync2_instances=%d", sync2_instances) || sync2_instances <= 0)
+      fail("no count of vrf_sync2 instances given (+sync2_instances)");
+    else if (sync2_probes != sync2_instances || sync2_changes == 0 || sync2_samples == 0)
+      fail($sformatf("%0d vrf_sync2 probes bound for %0d instances, with %0d output changes and %0d samples",
+                     sync2_probes, sync2_instances, sync2_changes, sync2_samples));
+
     if (failures > 0 || core_samples == 0 || port_samples == 0) begin
       $display("FAIL reset: %0d errors in %0d core and %0d register port samples", failures, core_samples,
                port_samples);
       $fatal(1);
     end
-    $display("PASS reset: control outputs known at %0d core and %0d register port edges, %0d synchronizer output changes and %0d samples checked",
-             core_samples, port_samples, sync_changes, sync_samples);
+    $display("PASS reset: control outputs known at %0d core and %0d register port edges, %0d synchronizer output changes and %0d samples checked, %0d vrf_sync2 output changes and %0d samples checked",
+             core_samples, port_samples, sync_changes, sync_samples, sync2_changes, sync2_samples);
     $finish;
   end
 

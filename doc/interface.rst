@@ -562,6 +562,20 @@ The request register is 0 from P1, because the master has lowered ``reg_req`` by
 The ``clk`` side leaves reset after Cj+2, more than one ``clk_reg`` period after P1, so the abandoned request is never performed afterwards.
 The acknowledge is cleared at C3, long before the ``clk_reg`` side leaves reset, so it never reaches ``reg_ack`` afterwards.
 
+Power-up
+~~~~~~~~
+
+At power-up ``rst_n`` and ``rst_reg_n`` must both be low from the time ``clk`` starts, and each must be held low for at least its minimum length.
+After that either reset may be asserted alone.
+
+The requirement comes from the ``clk`` side of the register port handshake.
+Its reset synchronizer has no reset of its own, so the ``clk`` side can run from its power-up state at the first and second rising edges of ``clk``, before it enters reset at C3.
+At one of those edges it can perform a register access with whatever the request synchronizer and the transfer fields hold at power-up.
+Such an access can change only an injection, record or counter register.
+With ``rst_n`` low from the start, the core is in reset from E5, after that access, and those registers are 0 before the first operation is accepted.
+If ``rst_reg_n`` were first asserted after the core had left reset, such an access could arm an injection register while the core runs, and the next operation would take it and request a retry with no error behind it.
+The acknowledge that the access raises is cleared at C3, and the ``clk_reg`` side is cleared at P3, so the master, which ignores ``reg_ack`` until P3, never sees it.
+
 Scan
 ----
 

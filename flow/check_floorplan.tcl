@@ -445,13 +445,20 @@ if {$level eq "slice"} {
         lappend covered [[$box getTechLayer] getName]
       }
     }
+    set found {}
     set missing {}
     foreach layer {M1 M2 M3 M4 M5 M6 M7} {
-      if {$layer ni $covered} {
+      if {$layer in $covered} {
+        lappend found $layer
+      } else {
         lappend missing $layer
       }
     }
-    result [expr {[llength $missing] == 0}] keepout_routing "routing blockage missing on [join $missing { }]"
+    if {[llength $missing] == 0} {
+      result 1 keepout_routing "routing blockage found on [join $found { }]"
+    } else {
+      result 0 keepout_routing "routing blockage missing on [join $missing { }]"
+    }
 
     set inside {}
     foreach inst [$block getInsts] {

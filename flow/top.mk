@@ -337,7 +337,8 @@ check-floorplan-top: $(TOP_DIR)/3_place.odb
 	grep -E "^(PASS|FAIL)|passed" $(TOP_DIR)/check_floorplan.log
 
 # the same check must fail on a top whose chain 16 ends in a synchronizer
-# flop, and on one whose port column has lost its cells
+# flop, on one whose port column has lost its cells, and on one whose
+# keep-out has no routing blockage on M5 and M6
 TOP_FAULTS := $(TOP_DIR)/faults
 
 check-floorplan-fault-top: $(TOP_DIR)/3_place.odb
@@ -352,3 +353,8 @@ check-floorplan-fault-top: $(TOP_DIR)/3_place.odb
 	! env $(TOP_CHECK_ENV) DEF=$(TOP_FAULTS)/region_emptied.def $(DRAW) $(DRAW_FLAGS) flow/check_floorplan.tcl \
 	  > $(TOP_FAULTS)/check_region_emptied.log 2>&1
 	grep "^FAIL port_regions" $(TOP_FAULTS)/check_region_emptied.log
+	env $(TOP_CHECK_ENV) DEF=$(TOP_DIR)/3_place.def OUT_DEF=$(TOP_FAULTS)/keepout_unblocked.def \
+	  $(DRAW) $(DRAW_FLAGS) tests/cases/top_keepout_unblocked.tcl > $(TOP_FAULTS)/keepout_unblocked.log 2>&1
+	! env $(TOP_CHECK_ENV) DEF=$(TOP_FAULTS)/keepout_unblocked.def $(DRAW) $(DRAW_FLAGS) flow/check_floorplan.tcl \
+	  > $(TOP_FAULTS)/check_keepout_unblocked.log 2>&1
+	grep "^FAIL keepout_routing: routing blockage missing on M5 M6$$" $(TOP_FAULTS)/check_keepout_unblocked.log

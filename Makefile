@@ -48,6 +48,7 @@ signoff:
 -include flow/power.mk
 -include flow/handoff.mk
 -include flow/views.mk
+-include flow/views_route.mk
 -include flow/images.mk
 
 # small layout pictures for the documents, made from the flow's pictures

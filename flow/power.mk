@@ -201,3 +201,88 @@ check-final-layout:
 	grep -HE "^(level|PASS|FAIL|R |L |SL )|passed|Error" $(POWER_DIR)/floorplan_slice.log $(POWER_DIR)/floorplan_top.log \
 	  $(POWER_DIR)/vt_slice.log $(POWER_DIR)/vt_top.log; \
 	exit $$status
+
+# Power of each level's sign-off run at the workload, grouped by function
+# along the traced nets. The slice's groups are checked against its
+# register file's entry gates, the top's count its slices at the slice run's
+# own total.
+SLICE_SIGNOFF ?= build/signoff/vrf_slice
+TOP_SIGNOFF ?= build/signoff/vrf_top
+BREAKDOWN_DIR := $(POWER_DIR)/breakdown
+BREAKDOWN_THREADS ?= 1
+BREAKDOWN_FLAGS := -no_init -no_splash -exit -threads $(BREAKDOWN_THREADS)
+
+.PHONY: power-breakdown power-breakdown-slice power-breakdown-top check-power-breakdown-faults
+
+# level, sign-off run, extra arguments, flop split
+define breakdown
+	rm -rf $(BREAKDOWN_DIR)/$(1) && mkdir -p $(BREAKDOWN_DIR)/$(1)
+	env SIGNOFF=$(2) OUT=$(BREAKDOWN_DIR)/$(1) LIBS="$(TT_LIBS)" SPLIT=$(4) \
+	  $(DRAW) $(BREAKDOWN_FLAGS) flow/power/breakdown.tcl > $(BREAKDOWN_DIR)/$(1)/run.log 2>&1 \
+	  || { grep -E "^(FAIL|Error)" $(BREAKDOWN_DIR)/$(1)/run.log; exit 1; }
+	grep -q "^dumped" $(BREAKDOWN_DIR)/$(1)/run.log || { tail -5 $(BREAKDOWN_DIR)/$(1)/run.log; exit 1; }
+	python3 flow/power/breakdown.py --level $(1) --dump $(BREAKDOWN_DIR)/$(1) --signoff $(2) $(3) \
+	  --out $(BREAKDOWN_DIR)/$(1).tsv
+endef
+
+power-breakdown: power-breakdown-slice power-breakdown-top
+
+power-breakdown-slice:
+	$(call breakdown,vrf_slice,$(SLICE_SIGNOFF),,1)
+
+power-breakdown-top:
+	$(call breakdown,vrf_top,$(TOP_SIGNOFF),--slice-signoff $(SLICE_SIGNOFF),0)
+
+# worst setup slack at SS of the register file's write paths, from the
+# sign-off run's layout and effective constraints of the func mode
+WRITE_PATH_DIR := $(POWER_DIR)/write_path
+
+.PHONY: write-path-timing
+write-path-timing:
+	rm -rf $(WRITE_PATH_DIR) && mkdir -p $(WRITE_PATH_DIR)
+	env SIGNOFF=$(SLICE_SIGNOFF) LIBS="$(SS_LIBS)" $(DRAW) $(BREAKDOWN_FLAGS) flow/power/write_path.tcl \
+	  > $(WRITE_PATH_DIR)/run.log 2>&1 || { grep -E "^(FAIL|Error)" $(WRITE_PATH_DIR)/run.log; exit 1; }
+	grep "^PATH" $(WRITE_PATH_DIR)/run.log | tee $(WRITE_PATH_DIR)/slack.tsv
+	test $$(wc -l < $(WRITE_PATH_DIR)/slack.tsv) -eq 7
+
+# Each fault must fail with its own message. They reuse the dump of the
+# slice made by power-breakdown-slice.
+BREAKDOWN_FAULTS := $(BREAKDOWN_DIR)/faults
+BREAKDOWN_CHECK = python3 flow/power/breakdown.py --level vrf_slice --dump $(BREAKDOWN_DIR)/vrf_slice
+
+# a sign-off folder of links to the real one, with one file replaced
+define breakdown_fault_run
+	rm -rf $(BREAKDOWN_FAULTS)/$(1) && mkdir -p $(BREAKDOWN_FAULTS)/$(1)/power
+	for entry in $(abspath $(SLICE_SIGNOFF))/*; do \
+	  test "$$(basename $$entry)" = power || ln -s $$entry $(BREAKDOWN_FAULTS)/$(1)/; done
+	ln -s $(abspath $(SLICE_SIGNOFF))/power/* $(BREAKDOWN_FAULTS)/$(1)/power/
+endef
+
+check-power-breakdown-faults:
+	mkdir -p $(BREAKDOWN_FAULTS)
+	$(call breakdown_fault_run,short_table)
+	rm $(BREAKDOWN_FAULTS)/short_table/power/instances.tsv
+	head -n 50000 $(SLICE_SIGNOFF)/power/instances.tsv > $(BREAKDOWN_FAULTS)/short_table/power/instances.tsv
+	! $(BREAKDOWN_CHECK) --signoff $(BREAKDOWN_FAULTS)/short_table --out $(BREAKDOWN_FAULTS)/short_table.tsv \
+	  > $(BREAKDOWN_FAULTS)/short_table.log
+	grep "^FAIL .*does not list the layout's instances" $(BREAKDOWN_FAULTS)/short_table.log
+	$(call breakdown_fault_run,other_total)
+	rm $(BREAKDOWN_FAULTS)/other_total/report.json
+	python3 tests/cases/power_report_total.py $(SLICE_SIGNOFF)/report.json 1.25 > $(BREAKDOWN_FAULTS)/other_total/report.json
+	! $(BREAKDOWN_CHECK) --signoff $(BREAKDOWN_FAULTS)/other_total --out $(BREAKDOWN_FAULTS)/other_total.tsv \
+	  > $(BREAKDOWN_FAULTS)/other_total.log
+	grep "^FAIL groups and blocks add up to .* sign-off reports" $(BREAKDOWN_FAULTS)/other_total.log
+	! $(BREAKDOWN_CHECK) --signoff $(SLICE_SIGNOFF) --entry-gates '^u_regfile\.g_row\[' \
+	  --out $(BREAKDOWN_FAULTS)/no_entries.tsv > $(BREAKDOWN_FAULTS)/no_entries.log
+	grep "^FAIL no clock gate matches the entry gates' pattern" $(BREAKDOWN_FAULTS)/no_entries.log
+	$(call breakdown_fault_run,no_activity)
+	rm $(BREAKDOWN_FAULTS)/no_activity/activity
+	! env SIGNOFF=$(BREAKDOWN_FAULTS)/no_activity OUT=$(BREAKDOWN_FAULTS)/no_activity/dump LIBS="$(TT_LIBS)" SPLIT=0 \
+	  $(DRAW) $(BREAKDOWN_FLAGS) flow/power/breakdown.tcl > $(BREAKDOWN_FAULTS)/no_activity.log 2>&1
+	grep "^FAIL missing .*activity/activity.tcl" $(BREAKDOWN_FAULTS)/no_activity.log
+	$(call breakdown_fault_run,no_constraints)
+	rm $(BREAKDOWN_FAULTS)/no_constraints/timing
+	! env SIGNOFF=$(BREAKDOWN_FAULTS)/no_constraints LIBS="$(SS_LIBS)" $(DRAW) $(BREAKDOWN_FLAGS) \
+	  flow/power/write_path.tcl > $(BREAKDOWN_FAULTS)/no_constraints.log 2>&1
+	grep "^FAIL missing .*effective.sdc" $(BREAKDOWN_FAULTS)/no_constraints.log
+	@echo "breakdown faults: 5 of 5 failed with their own message"

@@ -47,7 +47,7 @@ SLICE_ENV = DESIGN=vrf_slice FLOW_DIR=flow/slice OUT_DIR=$(SLICE_DIR) \
 STAMP := flow/stamp.sh
 SLICE_SETUP := flow/slice/setup.tcl
 
-.PHONY: synth-slice floorplan-slice place-slice equiv-slice early-slice picture-slice lint-slice check-faults-slice views-slice cts-slice repair-slice grt-slice route-slice antenna-slice fill-slice gds-slice check-stream-fault-slice
+.PHONY: synth-slice floorplan-slice place-slice equiv-slice equiv-regfile equiv-regfile-fault early-slice picture-slice lint-slice check-faults-slice views-slice cts-slice repair-slice grt-slice route-slice antenna-slice fill-slice gds-slice check-stream-fault-slice
 
 lint-slice:
 	verilator --lint-only -Wall -Wno-UNUSEDPARAM --top-module vrf_slice $(SLICE_RTL)
@@ -345,3 +345,28 @@ check-stream-fault-slice: $(SLICE_DIR)/5_3_fill.odb
 	  --out $(SLICE_FAULTS)/missing_cells.gds > $(SLICE_FAULTS)/missing_cells.log 2>&1
 	grep "cell without layout" $(SLICE_FAULTS)/missing_cells.log
 	test ! -e $(SLICE_FAULTS)/missing_cells.gds
+
+# The register file's write select is proved equal at the slice's ports to
+# release 1.0's, whose every entry followed W1 data. The clock gates stay in
+# both designs, so an entry's D pins may differ only while its gate is shut.
+REGFILE_RELEASE_1_0 := tests/cases/vrf_regfile.release_1_0.sv
+REGFILE_FAULT_DIR := $(SLICE_DIR)/faults_regfile
+
+equiv-regfile: $(SLICE_NETLIST) $(REGFILE_RELEASE_1_0)
+	$(EQUIVALENCE) vrf_slice $(SLICE_DIR)/equiv_regfile $(SLICE_NETLIST) $(SLICE_SYNTH_DIR)/stages \
+	  "$(SS_LIBS)" "$(subst rtl/vrf_regfile.sv,$(REGFILE_RELEASE_1_0),$(SLICE_RTL))" clk "TAPCELL_ASAP7_75t_R"
+
+# The proof must fail on a netlist whose select lets W1 data into an entry
+# that both ports write at one edge.
+equiv-regfile-fault: $(REGFILE_RELEASE_1_0) tests/cases/regfile_select_both_hits.patch
+	rm -rf $(REGFILE_FAULT_DIR) && mkdir -p $(REGFILE_FAULT_DIR)/synth
+	cp -r rtl flow $(REGFILE_FAULT_DIR)/
+	patch -d $(REGFILE_FAULT_DIR) -p1 < tests/cases/regfile_select_both_hits.patch
+	env SYNTH_LIBS="$(SS_LIBS)" SYNTH_LEFS="$(TECH_LEF) $(CELL_LEFS)" SYNTH_DONT_USE="$(SYNTH_DONT_USE)" \
+	  SYNTH_BLACKBOXES="" SYNTH_RTL="$(addprefix $(REGFILE_FAULT_DIR)/,$(SLICE_SYNTH_RTL))" SYNTH_SDC=$(SLICE_SDC) \
+	  $(SYNTH) $(SYNTH_SCRIPT) vrf_slice $(REGFILE_FAULT_DIR)/synth > $(REGFILE_FAULT_DIR)/synth.log 2>&1 \
+	  || { tail -20 $(REGFILE_FAULT_DIR)/synth.log; exit 1; }
+	! $(EQUIVALENCE) vrf_slice $(REGFILE_FAULT_DIR)/equiv $(REGFILE_FAULT_DIR)/synth/vrf_slice.v \
+	  $(REGFILE_FAULT_DIR)/synth/stages "$(SS_LIBS)" "$(subst rtl/vrf_regfile.sv,$(REGFILE_RELEASE_1_0),$(SLICE_RTL))" \
+	  clk "TAPCELL_ASAP7_75t_R" > $(REGFILE_FAULT_DIR)/equiv.log 2>&1
+	grep "$(MSG_NOT_EQUAL)" $(REGFILE_FAULT_DIR)/equiv.log

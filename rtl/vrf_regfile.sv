@@ -42,6 +42,7 @@ module vrf_regfile
   for (genvar e = 0; e < ENTRIES; e++) begin : g_entry
     logic entry_clk;
     logic [ELEM_W-1:0] data;
+    logic [ELEM_W-1:0] write_data;
 
     vrf_clock_gate u_gate (
       .clk     (clk),
@@ -52,8 +53,13 @@ module vrf_regfile
 
     // At one edge the load on W0 is always the younger operation (accepted
     // four cycles after the execute that writes W1), so W0 is written.
+    // The select is built from this entry's own hits, so the D pins of an
+    // entry that is not written stay at 0 instead of following W1 data.
+    assign write_data = ({ELEM_W{w0_hit[e]}} & w0_data)
+                      | ({ELEM_W{w1_hit[e] & ~w0_hit[e]}} & w1_data);
+
     always_ff @(posedge entry_clk)
-      data <= w0_hit[e] ? w0_data : w1_data;
+      data <= write_data;
 
     assign entry[e] = data;
   end

@@ -875,5 +875,5 @@ On a copy of the RTL with the mutation applied, the run passes in the four-state
 A probe on the mutated synchronizer counted 61 edges at which the second stage kept a 1 under the clear, each followed by another edge in reset.
 In six further runs from random two-state start states, two showed the power-up case above at the second ``clk`` edge (1.349 ns), one of them with an access performed, and both passed.
 A reset shorter than the minimum length was not simulated.
-The interface specification states no order of the two resets at power-up, so the power-up part of the argument holds only for a system that asserts ``rst_n`` with ``rst_reg_n``, and the integration notes ask for that.
+The interface specification requires both resets low from the time ``clk`` starts (section Resets, Power-up), so the power-up part of the argument holds for every system within the specification. The reset simulation now also probes the request synchronizer, and a netlist whose second flop has lost its clear fails there (run record Synchronizer probes in the reset simulations), although no port of the bench sees the difference.
 The mutant is therefore taken as equivalent under the specification, and the bench is not changed to reach it.

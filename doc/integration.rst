@@ -83,7 +83,10 @@ A layout that already exists is taken as it stands and only a missing one is bui
      - the filled layout
    * - Liberty timing model, mode ``func``
      - ``vrf_top_{ss,tt,ff}.lib``, ``vrf_slice_{ss,tt,ff}.lib``
-     - one session for each corner, with only that corner's libraries loaded
+     - one session for each corner, with only that corner's libraries loaded, then bounded against flat timing (see Timing models)
+   * - Liberty timing model, mode ``shift``
+     - ``vrf_top_shift_{ss,ff}.lib``, ``vrf_slice_shift_{ss,ff}.lib``
+     - as the ``func`` models, from the shift constraints
    * - netlist
      - ``vrf_top.v``, ``vrf_slice.v``
      - the filled layout, with the stitched chains
@@ -114,17 +117,45 @@ The monitor's site has no landing.
 Timing models
 ~~~~~~~~~~~~~
 
-Each model is written from the functional constraints with the ``set_driving_cell`` lines taken out, because the model would otherwise count the clock port's driver into every arc.
-The top's model is written with the slices' SS, TT or FF view loaded, as the top was signed off with them.
-The models cover ``func`` only.
-In scan shift the tester drives ``clk`` and ``clk_reg`` in phase at 100 MHz with ``scan_mode`` at 1, and every port has 4.0 ns on each side of the 10 ns cycle.
-Shift must be timed with the netlist, the SPEF and ``vrf_top.shift.sdc``, or with the chip's own shift constraints on the same views.
+Each model is written from the constraints of its mode with the ``set_driving_cell`` lines taken out, because the model would otherwise count the clock port's driver into every arc.
+The slice's model is written from its filled layout and parasitics.
+The top's model is written with each slice as its own routed netlist and parasitics, as flat timing reads them, because the slice's Liberty view leaves out the load that the slice's clock tree puts on the top's.
+The top's netlist has no supply ports, so that session takes ``VDD_bump`` and ``VSS_bump`` from the top's LEF abstract for the model's pg_pin groups.
+Each corner of each mode is written in a session of its own.
 
-The chip's timing must add what the models leave out:
+The writer leaves the derates out of the clock-to-output arcs and the clock uncertainty out of the checks, and it times the reset pins' checks from the capture clock's latency, which their constraints ignore.
+``flow/views/bound_model.py`` therefore rewrites the written tables as follows, with every figure rounded away from flat timing to 0.01 ps.
 
-* clock uncertainty, which is in no arc (25 ps for setup and 8 ps for hold in the block's constraints),
-* the late and early derates (1.05 and 0.95) on the clock-to-output arcs only, because the input checks already carry them,
-* the constraints' exceptions between ``clk`` and ``clk_reg`` (a maximum delay of 833.3 ps without clock latency and no hold check, both ways), which lie inside the block and are not written into the model.
+.. list-table::
+   :header-rows: 1
+
+   * - tables
+     - change
+   * - clock to output, late, and the maximum clock tree path
+     - multiplied by the late derate of the constraints (1.05)
+   * - clock to output, early, and the minimum clock tree path
+     - multiplied by the early derate (0.95)
+   * - setup and hold checks
+     - the setup (25 ps) or hold (8 ps) uncertainty added
+   * - setup checks of ``rst_n`` and ``rst_reg_n`` in ``vrf_top``'s ``func`` models
+     - replaced by the figure of the constraints' bound (833.3 ps without clock latency), timed in the writing session at data slews of 0 to 320 ps and clock slews of 0 and 320 ps, taking the larger clock slew figure and, for a table slew between two timed slews, the figure at the higher one
+   * - every arc
+     - raised, or lowered for an early arc, by its largest shortfall against the writing session's own port figures at 16 anchor points (below)
+
+The anchor points are four clock slews (both ends of the model's widest slew axis, 40 ps and 240 ps), each with four pairs of data slew and load: 40 ps with 4 fF, 240 ps with 70 fF, the lowest slew with the highest load and the highest slew with the lowest load.
+Load does not reach an input check and data slew does not reach a clock-to-output arc, so the four corners of every table are among the anchors.
+The ends are needed because a table is linear between its indices and beyond its first and last one, and many tables stop short of the widest axis: the top's output tables start at their own pin's load (up to 3.2 fF) and are extrapolated down to 0.016 fF, and its check tables end at data slews of 311 to 320 ps.
+With anchors at 40 and 240 ps alone, the bounded models missed flat timing there by up to 0.16 ps (run record Bounded timing models).
+The written models, the reset bounds and the anchor figures of each session are kept in ``written/`` beside the views.
+
+The late and early derates are each the same on cells and on nets, so multiplying a whole clock-to-output arc applies them exactly.
+The models carry the block's derates and uncertainty, and the chip's own uncertainty and derates come on top wherever the chip's timing applies them to the models' arcs.
+The constraints' exceptions between ``clk`` and ``clk_reg`` (a maximum delay of 833.3 ps without clock latency and no hold check, both ways) lie inside the block and are not written into the models.
+
+The ``shift`` models are for timing scan shift at the block's ports.
+In shift the tester drives ``clk`` and ``clk_reg`` in phase at 100 MHz with ``scan_mode`` at 1, and ``scan_en`` is left free, so the models hold the arcs of both shift and capture.
+They are written at SS and FF from the shift constraints (``vrf_top.shift.sdc`` and ``vrf_slice.shift.sdc``) and bounded in the same way, without a reset bound, because those constraints time the reset pins as ordinary inputs.
+The block's own shift constraints give every port 4.0 ns on each side of the 10 ns cycle, and the chip's shift constraints take the place of those budgets.
 
 Checks
 ~~~~~~
@@ -141,119 +172,75 @@ Checks
    * - the sign-off command's ``rebuilt`` check
      - the committed LEF and Liberty files equal the ones just built, the Liberty figures within 1% or 0.5 ps
    * - ``make views-compare``
-     - every arc of the top's model has a figure in flat timing of the routed top and every flat figure an arc, at SS, TT and FF, and every line of both is read
+     - every arc of every model of both levels bounds flat timing at each of nine points spanning its tables, in ``func`` at SS, TT and FF and in ``shift`` at SS and FF, every model arc has a flat figure and every flat figure an arc, and every line of both is read
    * - ``make views-compare-fault``
-     - the comparison fails on flat figures with the lines of ``st_valid`` left out and a line it cannot read
+     - the comparison fails on flat figures with the lines of ``st_valid`` left out and a line it cannot read, and on a copy of the top's SS model whose tightest late arc is lowered to 2 ps below flat timing
 
 Model against flat timing
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 
-``make views-compare`` times the routed top flat, with each slice as its own routed netlist and parasitics (the inputs of ``make flat-top``), and puts each port's figures beside the model's arcs.
-The flat run reads the model's constraints, removes the clock uncertainty, and sets every port delay to 0 against its own clock at the port, so that a setup or hold figure is the check against the clock edge at the port and a clock-to-output figure is the arrival at the port.
-The model's tables are read at zero slew and at the 4 fF load of the constraints.
-The figures below are the worst of each group at SS and the range of model less flat over each group's ports at each corner (ps), from the run with the constraints' derates (make views-compare on the layouts of commit 25f2b59).
+``make views-compare`` times each routed level flat with the constraints of the mode, their derates and clock uncertainty included, and puts each port's figures beside the model's arcs.
+The slice is timed from its own netlist and parasitics, and the top with each slice as its own routed netlist and parasitics (the inputs of ``make flat-top``).
+Every port delay is set to 0 against its own clock at the port, so that a setup or hold figure is the check against the clock edge at the port and a clock-to-output figure is the arrival at the port.
+Each level and mode is timed at three clock slews, three data slews and three loads: both ends of the widest table and the index that all tables share nearest the middle (0, 160 and 319.9 ps and 0.10, 46.08 and 92.16 fF for the slice, 0, 160 and 319.9 ps and 0.016, 46.08 and 92.16 fF for the top).
+A late arc or a setup or hold check bounds flat timing when it is at or above the flat figure, and an early arc when it is at or below, within the 0.01 ps to which the model is printed.
+
+The worst margins below are model less flat (flat less model for early arcs) over all ports and the nine points, in ps.
+The release 1.0 models are the committed ones of release 1.0, compared with the same flat figures.
+The bounded figures are taken from the comparison's list of every arc at every point, to 0.001 ps.
 
 .. list-table::
    :header-rows: 1
 
-   * - ports
-     - arc
-     - SS model
-     - SS flat
-     - SS difference
-     - TT difference
-     - FF difference
-   * - ``op_bus`` (63 inputs)
-     - setup, hold
-     - -137.4, 363.5
-     - -137.4, 363.5
-     - 0.0 to 1.0, 0.0
-     - 0.0 to 0.7, 0.0
-     - 0.0 to 0.3, 0.0
-   * - ``ld_`` (257 inputs)
-     - setup, hold
-     - -157.8, 349.5
-     - -157.8, 349.5
-     - 0.0 to 0.1, 0.0
-     - 0.0, 0.0
-     - 0.0, 0.0
-   * - ``reg_`` (20 inputs)
-     - setup, hold
-     - -241.1, 408.9
-     - -241.1, 408.9
-     - 0.0, 0.0
-     - 0.0, 0.0
-     - 0.0, 0.0
-   * - ``scan_in`` (18 inputs)
-     - setup, hold
-     - 7.4, 351.1
-     - 8.7, 349.5
-     - -1.3 to 0.0, 0.0 to 1.7
-     - -1.1 to 0.0, 0.0 to 1.5
-     - -0.9 to 0.0, 0.0 to 1.1
-   * - ``st_`` (257 outputs)
-     - clock to output, late
-     - 692.1
-     - 733.6
-     - -44.7 to -31.7
-     - -30.9 to -22.3
-     - -23.0 to -16.7
-   * - ``st_``
-     - clock to output, early
-     - 598.3
-     - 569.8
-     - 22.0 to 31.6
-     - 15.7 to 22.1
-     - 12.1 to 16.8
-   * - ``retry_`` (18 outputs)
-     - clock to output, late
-     - 665.2
-     - 703.5
-     - -39.7 to -36.8
-     - -27.3 to -25.8
-     - -20.2 to -18.9
-   * - ``retry_``
-     - clock to output, early
-     - 609.8
-     - 585.1
-     - 24.3 to 26.6
-     - 17.1 to 18.6
-     - 12.9 to 14.2
-   * - ``reg_`` (33 outputs)
-     - clock to output, late
-     - 729.5
-     - 769.2
-     - -40.5 to -31.1
-     - -27.1 to -21.0
-     - -19.6 to -15.3
-   * - ``reg_``
-     - clock to output, early
-     - 579.8
-     - 551.9
-     - 27.9 to 33.2
-     - 19.1 to 22.6
-     - 13.9 to 16.6
-   * - ``scan_out`` (18 outputs)
-     - clock to output, late and early
-     - 973.5, 641.4
-     - 1021.3, 611.7
-     - -47.8 to -35.3, 28.4 to 44.7
-     - -33.8 to -24.8, 20.3 to 31.8
-     - -26.0 to -18.6, 15.7 to 24.3
-   * - ``rst_n``, ``rst_reg_n``
-     - setup against ``clk``
-     - -165.9
-     - 297.6
-     - -463.5 to -454.6
-     - -331.4 to -324.1
-     - -255.6 to -249.5
+   * - level, mode, corner
+     - late, release 1.0 / bounded
+     - early
+     - setup
+     - hold
+   * - ``vrf_slice`` func SS
+     - -42.47 / 0.007
+     - -38.03 / 0.225
+     - -25.04 / -0.002
+     - -8.01 / 0.005
+   * - ``vrf_slice`` func TT
+     - -27.88 / 0.003
+     - -25.65 / 0.144
+     - -25.04 / -0.003
+     - -8.01 / 0.001
+   * - ``vrf_slice`` func FF
+     - -19.69 / -0.002
+     - -18.39 / 0.099
+     - -25.05 / -0.004
+     - -8.01 / 0.005
+   * - ``vrf_top`` func SS
+     - -62.57 / 0.024
+     - -59.99 / 0.035
+     - -517.26 / -0.004
+     - -8.01 / 0.012
+   * - ``vrf_top`` func TT
+     - -42.77 / 0.001
+     - -41.91 / 0.021
+     - -369.86 / -0.005
+     - -8.02 / -0.001
+   * - ``vrf_top`` func FF
+     - -31.99 / 0.000
+     - -31.32 / 0.019
+     - -280.50 / -0.005
+     - -8.01 / 0.002
+   * - ``vrf_slice`` shift SS, FF (no release 1.0 model)
+     - 0.007, -0.002
+     - 0.225, 0.099
+     - -0.001, -0.004
+     - 0.005, 0.005
+   * - ``vrf_top`` shift SS, FF (no release 1.0 model)
+     - 0.024, 0.000
+     - 0.035, 0.019
+     - -0.005, -0.005
+     - 0.012, 0.002
 
-The input checks agree within 1.7 ps.
-The clock-to-output arcs are optimistic on both sides because they carry no derate.
-With the derates also taken out of the flat run, the clock-to-output arcs of ``st_``, ``retry_`` and ``reg_`` agree within 10.8 ps at SS and 4.9 ps at FF, and the input checks of the model are then 9 to 44 ps above flat timing, which is the derate they carry (make views-compare on the layouts of commit 25f2b59).
-The reset pins differ by about the clock latency, because the constraints bound them by 833.3 ps without clock latency into their synchronizers, while the model's arc counts from the clock edge at the port.
-The chip should time ``rst_n`` and ``rst_reg_n`` as asynchronous inputs with that bound, and not by the model's arc.
-``op_bus[63]``, 22 bits of ``reg_wdata``, ``scan_en`` and ``scan_mode`` have no arc in either view, because nothing reads them in ``func``.
+The release 1.0 setup figures of ``vrf_top`` are those of ``rst_reg_n``, whose written check subtracted the clock latency.
+Every bounded arc lies at most 0.005 ps on the unsafe side of flat timing, inside the 0.01 ps to which the model is printed, and ``make views-compare`` passes on all four level and mode pairs.
+These figures were measured on the layouts of release 1.0 (commit 25f2b59) with ``make views`` and ``make views-compare``, and those of release 1.1's layouts will replace them.
 
 Clocks and resets
 -----------------
@@ -374,9 +361,11 @@ At power-up ``rst_n`` and ``rst_reg_n`` must be asserted together (see Clocks an
 Known limits
 ------------
 
-* The Liberty models cover ``func`` only, and shift must be timed from the netlist and SPEF.
-* The model's clock-to-output arcs carry no derate, and the reset pins' arcs do not follow the block's bound on them (see Model against flat timing).
-* The model was compared with flat timing at one point of its tables (zero slews, 4 fF), not over their range.
+* The bounded models lie up to 0.005 ps below flat timing in some setup checks, which the comparison accepts as within the model's printed step of 0.01 ps.
+* The models were compared with flat timing at nine points of each table, not between them, and the ``shift`` models at SS and FF only.
+  Four of the nine points of each arc are anchor points of the bounding, so there the comparison sets the writing session's figures against flat timing, which reads its own extraction of the same layout; only the five points on the middle slew or load test the tables between anchors.
+* The ``shift`` models were checked for their ports and against flat timing only, and were not read into a chip-level timing run.
+* The top's model is written from the slices' own netlists and parasitics, so it must be written again whenever the slice's layout changes.
 * The latencies are for an ideal edge at the clock ports, so the delay of the core's own clock driver comes on top.
 * The flat run reads the slice's SPEF with some nets listed more than once, and the timer sums them, as ``make flat-top`` does.
 * The LEF was not read back by a router, and the netlist and SPEF were checked only through their ports.

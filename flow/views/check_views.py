@@ -274,7 +274,7 @@ def check_level(args):
 
     # ports and directions of every view
     good = compare_ports("the netlist", netlist, "LEF", lef_signals)
-    for corner in ("ss", "tt", "ff"):
+    for corner in ("ss", "tt", "ff", "shift_ss", "shift_ff"):
         cell = liberty_cell(views / f"{design}_{corner}.lib", design)
         ports, supplies = liberty_ports(cell)
         good &= compare_ports("the netlist", netlist, f"Liberty {corner}", ports)
@@ -282,7 +282,7 @@ def check_level(args):
             fail("supplies", f"Liberty {corner} has pg_pins {sorted(supplies)}, the LEF {sorted(lef_supplies)}")
             good = False
     if good:
-        passed("ports", f"LEF, netlist and the SS, TT and FF Liberty agree on {len(netlist)} ports and their directions, and on the supplies")
+        passed("ports", f"LEF, netlist and the Liberty of func at SS, TT and FF and of shift at SS and FF agree on {len(netlist)} ports and their directions, and on the supplies")
 
     # constraints as signed off
     sdcs = sorted((views / "sdc").glob("*.sdc"))

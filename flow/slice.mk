@@ -39,6 +39,26 @@ SLICE_PLACE_DENSITY := 0.62
 SLICE_SIGNAL_LAYERS := M2-M6
 SLICE_CLOCK_LAYERS := M4-M6
 
+# register file: the gates matched here and the flops they clock are placed
+# before the rest, as rows (one flop row an entry) or blocks, or left to the
+# placer (free). The gate and the buffer on each half of an entry are LVT so
+# that the time behind an entry gate comes closer to that behind the other gates,
+# and the tree needs little padding to balance them.
+SLICE_REGFILE_ARRANGEMENT := rows
+SLICE_REGFILE_GATES := u_regfile.g_entry*.u_gate*
+SLICE_REGFILE_GATE_CELL := ICGx3_ASAP7_75t_L
+SLICE_REGFILE_LANE_PORT := rd0_data
+SLICE_REGFILE_ROW_PITCH := 3
+SLICE_REGFILE_BLOCK_WIDTH := 8
+SLICE_REGFILE_HALF_BUFFER := BUFx12f_ASAP7_75t_L
+SLICE_REGFILE_SPINE_FANOUT := 10
+SLICE_REGFILE_SPINE_BUFFER := BUFx12f_ASAP7_75t_L
+SLICE_REGFILE_ENV = REGFILE_ARRANGEMENT=$(SLICE_REGFILE_ARRANGEMENT) REGFILE_GATES="$(SLICE_REGFILE_GATES)" \
+  REGFILE_GATE_CELL=$(SLICE_REGFILE_GATE_CELL) REGFILE_LANE_PORT=$(SLICE_REGFILE_LANE_PORT) \
+  REGFILE_ROW_PITCH=$(SLICE_REGFILE_ROW_PITCH) REGFILE_BLOCK_WIDTH=$(SLICE_REGFILE_BLOCK_WIDTH) \
+  REGFILE_HALF_BUFFER=$(SLICE_REGFILE_HALF_BUFFER) REGFILE_SPINE_FANOUT=$(SLICE_REGFILE_SPINE_FANOUT) \
+  REGFILE_SPINE_BUFFER=$(SLICE_REGFILE_SPINE_BUFFER)
+
 SLICE_ENV = DESIGN=vrf_slice FLOW_DIR=flow/slice OUT_DIR=$(SLICE_DIR) \
   LIBS="$(SS_LIBS)" TECH_LEF="$(TECH_LEF)" CELL_LEFS="$(CELL_LEFS)" RC_TCL=$(RC_TCL) \
   MAKE_TRACKS=$(PLATFORM_DIR)/openRoad/make_tracks.tcl SDC=$(SLICE_SDC) NETLIST=$(SLICE_NETLIST) \
@@ -82,7 +102,8 @@ $(SLICE_DIR)/2_4_scan.stamp: $(SLICE_DIR)/2_3_pins.odb FORCE
 
 $(SLICE_DIR)/3_place.stamp: $(SLICE_DIR)/2_4_scan.odb FORCE
 	@$(STAMP) $@ $< $(SLICE_SDC) $(SLICE_SHIFT_SDC) $(SLICE_SETUP) flow/slice/place.tcl flow/slice/stitch.tcl flow/slice/constraints.tcl \
-	  $(SLICE_SCAN_COLUMN) $(SLICE_PLACE_DENSITY) $(SLICE_SIGNAL_LAYERS) $(SLICE_CLOCK_LAYERS)
+	  flow/slice/regfile_place.tcl $(SLICE_SCAN_COLUMN) $(SLICE_PLACE_DENSITY) $(SLICE_SIGNAL_LAYERS) $(SLICE_CLOCK_LAYERS) \
+	  $(SLICE_REGFILE_ENV)
 
 $(SLICE_DIR)/2_1_floorplan.odb: $(SLICE_DIR)/2_1_floorplan.stamp
 	rm -f $@
@@ -116,7 +137,7 @@ $(SLICE_DIR)/3_place.odb: $(SLICE_DIR)/3_place.stamp
 	rm -f $@
 	env $(SLICE_ENV) IN_DB=$(SLICE_DIR)/2_4_scan.odb SCAN_COLUMN=$(SLICE_SCAN_COLUMN) \
 	  PLACE_DENSITY=$(SLICE_PLACE_DENSITY) SIGNAL_LAYERS=$(SLICE_SIGNAL_LAYERS) CLOCK_LAYERS=$(SLICE_CLOCK_LAYERS) \
-	  $(PNR) $(PNR_FLAGS) flow/slice/place.tcl > $(SLICE_DIR)/3_place.log 2>&1 \
+	  $(SLICE_REGFILE_ENV) $(PNR) $(PNR_FLAGS) flow/slice/place.tcl > $(SLICE_DIR)/3_place.log 2>&1 \
 	  || { tail -20 $(SLICE_DIR)/3_place.log; exit 1; }
 	env $(SLICE_ENV) IN_DB=$(SLICE_DIR)/3_place.odb SDC=$(SLICE_SHIFT_SDC) \
 	  $(PNR) $(PNR_FLAGS) flow/slice/constraints.tcl > $(SLICE_DIR)/3_place.shift.log 2>&1 \
@@ -202,15 +223,20 @@ SLICE_CLOCK_BUFFERS := BUFx4_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12f_ASAP7_75t_R
 SLICE_CLOCK_ROOT := BUFx12f_ASAP7_75t_R
 SLICE_CLOCK_WIRE_LAYER := M5
 SLICE_CLOCK_MAX_SKEW := 20
+# Largest leaf cluster, as sinks and span in um. The span is set wider than
+# any gate's flops lie apart, so that the leaf count below each of the other
+# 16 gates follows its flop count and not the placer's spread: a span of 20
+# gave 269, 256 and 261 tree buffers on cores of 72.90, 73.44 and 73.98 um.
+SLICE_CLOCK_CLUSTER := 10 60
 
 $(SLICE_DIR)/4_1_cts.stamp: $(SLICE_DIR)/3_place.odb FORCE
 	@$(STAMP) $@ $< $(SLICE_SDC) $(SLICE_SETUP) flow/slice/cts.tcl "$(SLICE_CLOCK_BUFFERS)" $(SLICE_CLOCK_ROOT) \
-	  $(SLICE_CLOCK_WIRE_LAYER) $(SLICE_CLOCK_MAX_SKEW) $(SLICE_SIGNAL_LAYERS) $(SLICE_CLOCK_LAYERS)
+	  $(SLICE_CLOCK_WIRE_LAYER) $(SLICE_CLOCK_MAX_SKEW) "$(SLICE_CLOCK_CLUSTER)" $(SLICE_SIGNAL_LAYERS) $(SLICE_CLOCK_LAYERS)
 
 $(SLICE_DIR)/4_1_cts.odb: $(SLICE_DIR)/4_1_cts.stamp
 	rm -f $@
 	env $(SLICE_ENV) IN_DB=$(SLICE_DIR)/3_place.odb CLOCK_BUFFERS="$(SLICE_CLOCK_BUFFERS)" CLOCK_ROOT=$(SLICE_CLOCK_ROOT) \
-	  CLOCK_WIRE_LAYER=$(SLICE_CLOCK_WIRE_LAYER) CLOCK_MAX_SKEW=$(SLICE_CLOCK_MAX_SKEW) \
+	  CLOCK_WIRE_LAYER=$(SLICE_CLOCK_WIRE_LAYER) CLOCK_MAX_SKEW=$(SLICE_CLOCK_MAX_SKEW) CLOCK_CLUSTER="$(SLICE_CLOCK_CLUSTER)" \
 	  SIGNAL_LAYERS=$(SLICE_SIGNAL_LAYERS) CLOCK_LAYERS=$(SLICE_CLOCK_LAYERS) \
 	  $(PNR) $(PNR_FLAGS) flow/slice/cts.tcl > $(SLICE_DIR)/4_1_cts.log 2>&1 \
 	  || { tail -20 $(SLICE_DIR)/4_1_cts.log; exit 1; }

@@ -8,9 +8,18 @@ set_routing_layers -signal $::env(SIGNAL_LAYERS) -clock $::env(CLOCK_LAYERS)
 set_wire_rc -clock -layer $::env(CLOCK_WIRE_LAYER)
 estimate_parasitics -placement
 
+# Leaf clusters are capped, so that the flops of the gates outside the
+# register file, which the placer spreads, split into the same number of
+# leaves whatever the core.
+set clusters {}
+if {$::env(CLOCK_CLUSTER) ne ""} {
+  lassign $::env(CLOCK_CLUSTER) size diameter
+  set clusters [list -sink_clustering_size $size -sink_clustering_max_diameter $diameter]
+}
+
 # clock tree
 clock_tree_synthesis -buf_list $::env(CLOCK_BUFFERS) -root_buf $::env(CLOCK_ROOT) \
-  -max_skew $::env(CLOCK_MAX_SKEW)
+  -max_skew $::env(CLOCK_MAX_SKEW) {*}$clusters
 detailed_placement
 check_placement -verbose
 global_connect

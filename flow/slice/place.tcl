@@ -3,6 +3,11 @@ read_design
 read_constraints $::env(SDC)
 set_routing_layers -signal $::env(SIGNAL_LAYERS) -clock $::env(CLOCK_LAYERS)
 
+# register file flops and their gates, fixed ahead of the placer
+if {$::env(REGFILE_ARRANGEMENT) ne "free"} {
+  source $::env(FLOW_DIR)/regfile_place.tcl
+}
+
 # global placement, timed against the constraints
 global_placement -timing_driven -density $::env(PLACE_DENSITY)
 

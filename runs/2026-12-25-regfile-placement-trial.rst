@@ -148,24 +148,35 @@ Each core was built from synthesis to the tree in its own folder, with ``SLICE_C
      - 442
      - 438
      - 1.8%
-   * - rows with spine (kept)
+   * - rows with spine, leaf span 20 um
      - 269
      - 256
      - 261
      - 5.1%
+   * - rows with spine, leaf span 60 um (kept)
+     - 240
+     - 239
+     - 240
+     - 0.4%
    * - rows without spine
      - 265
      - 281
      - 251
      - 11.9%
 
-The kept flow misses the target of 5% by 0.1 point.
+With a leaf span of 20 um the flow missed the target of 5% by 0.1 point.
 Without the spine the builder drove the column of entry gates with leaves of 3 gates (``BUFx8``) on one core and up to 10 (``BUFx12f``) on another.
 The same rows without spine, with the gates kept only from the tree step onwards, had given 266, 256 and 264 (3.9%): one small change in global placement moved the count by 25.
 With the spine the 168 buffers at and below the entry gates are the same on every core, and the rest (101, 88 and 93) is what the builder adds for the 16 other gates and 14 ungated flops (``ex_valid_*``, ``rd*_en_d``, ``chk_*`` and others), which the placer spreads.
 Each ungated flop gets its own chain of two or three buffers to match the 71 ps behind the entry gates, and those chains follow the placement.
 
 After repair, setup at SS was +52.3 and +30.2 ps and hold at FF +13.9 ps on 72.90 and 73.98, and placed utilization 51.5% and 50.0%.
+
+The span of a leaf cluster was then widened to 60 um (``SLICE_CLOCK_CLUSTER := 10 60``), wider than any of the other gates' flops lie apart.
+The leaves below each of those gates then follow its flop count (at most 10 sinks a leaf) and no longer the placer's spread.
+The builder added 72, 71 and 72 buffers on the three cores, so the tree holds 240, 239 and 240 buffers with the 168 at and below the entry gates.
+On the frozen core the mean arrival at SS after the tree stayed at 195.8 ps (196.3 ps with 20 um) and the spread at 40.3 ps.
+After repair, setup at SS was +27.9, +30.6 and +27.0 ps and hold at FF +13.9, +13.9 and +10.7 ps on the three cores, with placed utilization 51.5%, 50.8% and 50.0% (``build/core_7290``, ``build/vrf_slice`` and ``build/core_7398`` at commit 34da974, each built from synthesis).
 
 Clock slew
 ----------
@@ -181,20 +192,20 @@ In ``build/vrf_slice``: ``make place-slice``, ``make repair-slice`` and ``make g
 To rebuild, with the present ``flow/slice.mk``::
 
    make THREADS=5 grt-slice check-floorplan-slice check-faults-slice equiv-slice
-   make THREADS=5 SLICE_DIR=build/trial_7290 "SLICE_CORE_SIZE=72.90 72.90" repair-slice
-   make THREADS=5 SLICE_DIR=build/trial_7398 "SLICE_CORE_SIZE=73.98 73.98" repair-slice
+   make THREADS=3 SLICE_DIR=build/core_7290 "SLICE_CORE_SIZE=72.90 72.90" repair-slice
+   make THREADS=3 SLICE_DIR=build/core_7398 "SLICE_CORE_SIZE=73.98 73.98" repair-slice
    make THREADS=5 SLICE_DIR=build/blocks_final SLICE_REGFILE_ARRANGEMENT=blocks grt-slice
    make THREADS=5 SLICE_DIR=build/base SLICE_REGFILE_ARRANGEMENT=free SLICE_CLOCK_CLUSTER= grt-slice
 
 Not done
 --------
 
-* The three-core target of 5% is missed at 5.1%.
-  The other gated groups and the 14 ungated flops could be placed or fed the same way, which was not tried.
+* The three-core target of 5% was missed at 5.1% with a leaf span of 20 um and is met at 0.4% with 60 um.
+  The other gated groups and the 14 ungated flops were not placed or fed the way the entries are.
 * Detailed routing, extraction and sign-off were not run on the new placement, so every slack and slew here is an estimate, and the slice views and the top were not rebuilt on it.
 * Power was estimated with placement parasitics and with release 1.0's activity, matched by name; 24,473 pins of the new netlist (the new write select among them) had none and got what the tool propagates from the annotated pins.
-* The leaf cluster cap (``SLICE_CLOCK_CLUSTER``, 10 sinks within 20 um) was kept because it held the buffers behind the other gates at 46 to 60 on every core and placement tried, where the default gave 33 to 41; it was not tried on ``base``.
+* The leaf cluster cap at 10 sinks within 20 um was first chosen because it held the buffers behind the other gates at 46 to 60 on every core and placement tried, where the default gave 33 to 41; it was not tried on ``base``.
 * The spine fanout was tried at 10 and 20 only (20 gave 248, 267 and 261 on the three cores), the row pitch at 2 and 3 (2 made the read tree 19% longer), and no placement seed was varied.
   SLVT gates, half buffers and spine (``build/slsp_*``), meant to shorten the padding chains, gave 285, 263 and 245 (16%).
-  The builder's share moved between 77 and 117 buffers over these variants, so the 5.1% of the kept flow is one sample of a spread that the present placement does not control.
+  The builder's share moved between 77 and 117 buffers over these variants, so the 5.1% with a span of 20 um was one sample of a spread that the placement did not control.
 * The measurement scripts behind the tables (spans, buffers behind gates, wire lengths, power) were run by hand and are not in the repository.

@@ -17,6 +17,15 @@ source $::env(FLOW_DIR)/stitch.tcl
 # otherwise drive the top's wire directly.
 buffer_ports
 
+# The entry gates are kept from here on. They stay free until the port
+# buffers are in, so that scan_en reaches their test enables through its
+# buffer.
+if {[info exists regfile_gates]} {
+  foreach gate $regfile_gates {
+    $gate setDoNotTouch 1
+  }
+}
+
 # electrical repair and legal placement
 estimate_parasitics -placement
 repair_design

@@ -224,7 +224,7 @@ proc split_halves {gate flops row} {
   set count [llength $flops]
   foreach half {0 1} {
     set name "[$gated getName]_half$half"
-    set buffer [odb::dbInst_create $block $::half_master $name]
+    set buffer [odb::dbInst_create $block $::half_master ${name}_buffer]
     set net [odb::dbNet_create $block $name]
     $net setSigType CLOCK
     [$buffer findITerm $::half_input] connect $gated
@@ -304,7 +304,7 @@ if {$::env(REGFILE_ARRANGEMENT) eq "rows"} {
   }
   for {set group 0} {$group * $fanout < [llength $entries]} {incr group} {
     set members [lrange $entries [expr {$group * $fanout}] [expr {($group + 1) * $fanout - 1}]]
-    set buffer [odb::dbInst_create $block $spine_master "regfile_spine$group"]
+    set buffer [odb::dbInst_create $block $spine_master "regfile_spine${group}_buffer"]
     set net [odb::dbNet_create $block "regfile_spine$group"]
     $net setSigType CLOCK
     foreach entry $members {
@@ -328,7 +328,5 @@ if {$::env(REGFILE_ARRANGEMENT) eq "rows"} {
     $net setDoNotTouch 1
   }
 }
-foreach entry $entries {
-  [lindex $entry 1] setDoNotTouch 1
-}
+set regfile_gates [lmap entry $entries {lindex $entry 1}]
 puts "register file: [llength $entries] entries of $bits flops placed as $::env(REGFILE_ARRANGEMENT)"

@@ -62,7 +62,7 @@ TOP_ENV = DESIGN=vrf_top FLOW_DIR=flow/top OUT_DIR=$(TOP_DIR) \
 
 TOP_SETUP := flow/top/setup.tcl
 
-.PHONY: floorplan-top place-top picture-top picture-route-top ir-top check-floorplan-top check-floorplan-fault-top cts-top repair-top grt-top route-top antenna-top fill-top flat-top gds-top-alone gds-top
+.PHONY: floorplan-top place-top picture-top picture-route-top ir-top check-floorplan-top check-floorplan-fault-top cts-top hold-sources-top repair-top grt-top route-top antenna-top fill-top flat-top gds-top-alone gds-top
 
 # floorplan, power grid, pins and scan flops
 $(TOP_DIR)/2_1_floorplan.stamp: $(TOP_NETLIST) FORCE
@@ -196,6 +196,16 @@ $(TOP_DIR)/4_1_cts.odb: $(TOP_DIR)/4_1_cts.stamp
 	$(call top_judge,4_1_cts,placement)
 
 cts-top: $(TOP_DIR)/4_1_cts.odb
+
+# hold cells of the routed top by path class, with the clock arrivals and
+# data delays of each class at FF
+hold-sources-top: $(TOP_DIR)/5_3_fill.odb flow/top/hold_sources.tcl flow/top/hold_sources.py
+	env $(TOP_REPAIR_ENV) IN_DB=$(TOP_DIR)/5_3_fill.odb PARASITICS=extracted RCX_RULES=$(PLATFORM_DIR)/rcx_patterns.rules \
+	  OUT=$(TOP_DIR)/hold_sources.tsv $(PNR) $(PNR_FLAGS) flow/top/hold_sources.tcl > $(TOP_DIR)/hold_sources.log 2>&1 \
+	  || { tail -20 $(TOP_DIR)/hold_sources.log; exit 1; }
+	python3 flow/top/hold_sources.py $(TOP_DIR)/hold_sources.tsv --stage repair=$(TOP_DIR)/4_2_repair.def \
+	  --stage grt=$(TOP_DIR)/5_1_grt.def --stage route=$(TOP_DIR)/5_2_route.def > $(TOP_DIR)/hold_sources.txt
+	cat $(TOP_DIR)/hold_sources.txt
 
 # timing repair after the tree: setup and hold in both modes, with the slow
 # and fast corners loaded together

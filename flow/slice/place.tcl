@@ -17,10 +17,26 @@ source $::env(FLOW_DIR)/stitch.tcl
 # otherwise drive the top's wire directly.
 buffer_ports
 
-# The entry gates are kept from here on. They stay free until the port
-# buffers are in, so that scan_en reaches their test enables through its
-# buffer.
+# The entry gates are kept from here on. Timing-driven placement can leave
+# an entry gate's test enable on the scan_en port net among the inverters
+# it split that net into, and buffer_ports then leaves the port alone, so
+# such a pin gets a buffer of its own first.
 if {[info exists regfile_gates]} {
+  set port_loads [dict create]
+  foreach gate $regfile_gates {
+    foreach pin [$gate getITerms] {
+      set net [$pin getNet]
+      if {$net ne "NULL" && [llength [$net getBTerms]] > 0 && [$pin isInputSignal]} {
+        dict lappend port_loads [$net getName] "[$gate getName]/[[$pin getMTerm] getName]"
+      }
+    }
+  }
+  set count 0
+  dict for {net pins} $port_loads {
+    insert_buffer -buffer_cell $::env(REGFILE_PORT_BUFFER) -load_pins [get_pins $pins] \
+      -buffer_name regfile_port_buffer$count -net_name regfile_port_net$count
+    incr count
+  }
   foreach gate $regfile_gates {
     $gate setDoNotTouch 1
   }

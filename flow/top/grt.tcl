@@ -15,7 +15,10 @@ global_route -congestion_report_file $out/5_1_grt.congestion.rpt -verbose
 estimate_parasitics -global_routing
 read_repair_scenes
 global_route -start_incremental
-repair_timing -setup -setup_margin $::env(SETUP_MARGIN)
+# Setup repair here sizes cells but adds no buffers. With buffering allowed
+# it once took 6,226 buffers to lift four ends that met at +0.6 ps to the
+# margin, and the routed repair still buffers what stays short.
+repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -skip_buffering
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
 detailed_placement
 global_route -end_incremental -congestion_report_file $out/5_1_grt.congestion_incremental.rpt

@@ -82,8 +82,13 @@ step handoff make THREADS=2 check-bump-assignment check-bump-assignment-faults
 step scan-and-reset make THREADS=4 verify
 finish signoff-top
 
+# The power breakdown reads both sign-off runs on one thread each, and runs
+# beside the drop solves.
+launch power-breakdown make -j 2 power-breakdown write-path-timing
 step power-gates-open make -j 2 THREADS=4 power-gates-open
 step power-faults make THREADS=4 check-power-faults
+finish power-breakdown
+step power-breakdown-faults make check-power-breakdown-faults
 
 for name in "${failures[@]}"; do
   echo "failed: $name"

@@ -228,11 +228,17 @@ def main():
             if short < 0:
                 offsets[key] = max(offsets.get(key, 0.0), -short)
 
+    # Between anchor points a table is linear and flat timing is not, so an
+    # arc can still fall short there. With the table ends among the anchors
+    # the largest such miss on both releases' layouts was 0.013 ps, and every
+    # arc but a bound one is moved 0.05 ps further out to cover it.
+    guard = 0.05
+
     def anchored(pin, kind, clock, early_group, name, template):
         arc = arc_of(kind, early_group, name)
-        step = offsets.get((pin, arc, clock), 0.0)
-        if not step:
+        if arc == "setup" and (pin, clock) in bounds:
             return None
+        step = offsets.get((pin, arc, clock), 0.0) + guard
         return (lambda v: v - step, False) if arc == "early" else (lambda v: v + step, True)
 
     Path(args.out).write_text(args.header.encode().decode("unicode_escape") + "".join(walk(margined, anchored)))

@@ -110,6 +110,47 @@ The top's solver ties a slice's pins to one node, so the sum leaves out the spre
 The check therefore also solves both levels as one grid, each slice's cells and supply wiring in place of its block and each cell with its own power, and holds that figure to 3% as well.
 On the released layouts the one grid reads 1.65% on VDD and 1.89% on VSS, below the sum on both rails, with the worst points at the register file's clock gates of ``u_slice_4`` and ``u_slice_6`` (run records Drop of both levels as one grid and Release 1.0).
 
+Review of the release 1.1 plan
+------------------------------
+
+Release 1.1 lowers the power at the workload and keeps the function, ports, pipeline, outline and every target of release 1.0.
+One reading of its plan against the requirements and the released design raised the five faults below, and the plan was corrected for each before any change was made.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 28
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - P1
+     - An entry's 40 scan flops make a row of 54 um, the span measured in release 1.0, so a compact entry splits every bit lane into several columns and lengthens each read tree and write-data net. Kept in bit order, a 54 um entry still needs several leaves, so the tree size would still follow the builder's mode.
+     - serious
+     - Both arrangements were placed and clocked on the changed netlist. Bit-order rows were kept: one entry a row, the gate at its centre driving one buffer for each half, the gates fed from a fixed spine, so the builder works only above the gates.
+     - Run record Register file placement and the slice clock tree: rows against blocks and the release 1.0 flow by gated-net span, buffers behind each gate (2 against 3 to 6), wire, power, setup and hold
+   * - P2
+     - The new select takes the W1 hit to the 40 D selects of its entry, where release 1.0 used it only at the gate enable, on a path with no recorded slack.
+     - minor
+     - The write path was budgeted from release 1.0's sign-off slacks before the change: W0 to the D pins +95.8 ps, W1 sources +100.8 ps, gate enables +104.1 ps at SS.
+     - ``make write-path-timing`` on both releases' sign-off runs. In release 1.1 the W1 address and enable reach the D pins with +152.9 ps, the W0 sources with +91.6 ps and the gate enables with +89.7 ps (run record Power at the workload)
+   * - P3
+     - With eight slices at 3.70 mW, a block target of 43.0 mW left 0.05 mW for any growth of the top's own cells.
+     - minor
+     - Targets set at 3.65 mW a slice, 13.35 mW for the top's own cells and 42.6 mW for the block.
+     - Power check of both levels' sign-off runs (run record Release 1.1)
+   * - P4
+     - The plan said both write buses reach the idle D pins, where an idle entry's D follows W1 data only.
+     - minor
+     - Plan corrected. The estimate stands, because W1 data toggles about half its bits a cycle.
+     - ``make power-breakdown``: the selects drew 0.549 mW and the flops' data pins 0.453 mW a slice in release 1.0, and 0.056 mW and 0.028 mW in release 1.1 (run record Power at the workload)
+   * - P5
+     - The three cores of the tree study were growth factors on the netlist's area, so a changed netlist would have given other cores.
+     - minor
+     - The core is now given as dimensions, and the tree is measured on 72.90, 73.44 and 73.98 um a side with one netlist.
+     - Run record Register file placement and the slice clock tree: 240, 249 and 247 tree buffers, within 3.8% of each other
+
 Reading of the landed design
 ----------------------------
 

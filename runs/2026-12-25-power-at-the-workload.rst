@@ -52,133 +52,133 @@ Slice
      - 0.289
      - 0.000
      - 0.722
-     -
+     - 0.445
    * - clock tree below the gates
      - 224
      - 0.137
      - 0.113
      - 0.000
      - 0.250
-     -
+     - 0.299
    * - entry clock gates
      - 80
      - 0.013
      - 0.133
      - 0.006
      - 0.152
-     -
+     - 0.054
    * - stage clock gates
      - 16
      - 0.073
      - 0.048
      - 0.001
      - 0.122
-     -
+     - 0.134
    * - register file flops
      - 3,200
      - 0.035
      - 0.587
      - 0.001
      - 0.623
-     -
+     - 0.199
    * - entry write selects
      - 3,518
      - 0.178
      - 0.371
      - 0.000
      - 0.549
-     -
+     - 0.056
    * - write hit decode
      - 266
      - 0.029
      - 0.008
      - 0.000
      - 0.038
-     -
+     - 0.050
    * - write data and address repeaters
      - 401
      - 0.577
      - 0.078
      - 0.000
      - 0.655
-     -
+     - 0.586
    * - write data logic (load residues)
      - 94
      - 0.020
      - 0.018
      - 0.000
      - 0.038
-     -
+     - 0.053
    * - writeback result select
      - 69
      - 0.027
      - 0.010
      - 0.000
      - 0.036
-     -
+     - 0.032
    * - read multiplexer r0
      - 1,669
      - 0.038
      - 0.025
      - 0.001
      - 0.064
-     -
+     - 0.068
    * - read multiplexer r1
      - 1,326
      - 0.023
      - 0.020
      - 0.000
      - 0.044
-     -
+     - 0.045
    * - read multiplexer r2
      - 1,662
      - 0.055
      - 0.031
      - 0.001
      - 0.087
-     -
+     - 0.088
    * - pipeline flops
      - 448
      - 0.095
      - 0.510
      - 0.000
      - 0.605
-     -
+     - 0.607
    * - shift unit
      - 587
      - 0.062
      - 0.043
      - 0.000
      - 0.105
-     -
+     - 0.113
    * - checkers
      - 255
      - 0.022
      - 0.021
      - 0.000
      - 0.043
-     -
+     - 0.045
    * - hold buffers
      - 601
      - 0.018
      - 0.074
      - 0.000
      - 0.093
-     -
+     - 0.082
    * - rest
      - 999
      - 0.106
      - 0.047
      - 0.001
      - 0.155
-     -
+     - 0.157
    * - total
      - 15,465
      - 1.941
      - 2.426
      - 0.013
      - 4.379
-     -
+     - 3.113
 
 The 91,087 fill, tap and decap cells draw nothing in the table and are left out of the count.
 The internal power of the register file flops (0.587 mW) divides as follows.
@@ -191,13 +191,13 @@ The internal power of the register file flops (0.587 mW) divides as follows.
      - release 1.1 (mW)
    * - clock pin
      - 0.084
-     -
+     - 0.084
    * - D, SI and SE pins
      - 0.453
-     -
+     - 0.028
    * - QN output
      - 0.050
-     -
+     - 0.051
 
 Top
 ---

@@ -153,11 +153,16 @@ Each core was built from synthesis to the tree in its own folder, with ``SLICE_C
      - 256
      - 261
      - 5.1%
-   * - rows with spine, leaf span 60 um (kept)
+   * - rows with spine, leaf span 60 um, at 34da974
      - 240
      - 239
      - 240
      - 0.4%
+   * - the same with the gates' test enables buffered (kept, release 1.1)
+     - 240
+     - 249
+     - 247
+     - 3.8%
    * - rows without spine
      - 265
      - 281
@@ -200,7 +205,8 @@ To rebuild, with the present ``flow/slice.mk``::
 Not done
 --------
 
-* The three-core target of 5% was missed at 5.1% with a leaf span of 20 um and is met at 0.4% with 60 um.
+* The three-core target of 5% was missed at 5.1% with a leaf span of 20 um and is met with 60 um, at 0.4% on the placement of commit 34da974 and at 3.8% on release 1.1's.
+  Release 1.1 buffers the entry gates' test enables off the ``scan_en`` port and names the half and spine buffers apart from their nets (both found by the slice's sign-off), and that moved the builder's share on the frozen core from 71 to 81 buffers.
   The other gated groups and the 14 ungated flops were not placed or fed the way the entries are.
 * Detailed routing, extraction and sign-off were not run on the new placement, so every slack and slew here is an estimate, and the slice views and the top were not rebuilt on it.
 * Power was estimated with placement parasitics and with release 1.0's activity, matched by name; 24,473 pins of the new netlist (the new write select among them) had none and got what the tool propagates from the annotated pins.

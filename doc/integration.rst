@@ -171,6 +171,10 @@ Checks
      - the same check fails on a copy of the top's LEF with ``st_valid`` left out and the VDD landing of ``bump_1_0`` moved 10 um east
    * - the sign-off command's ``rebuilt`` check
      - the committed LEF and Liberty files equal the ones just built, the Liberty figures within 1% or 0.5 ps
+   * - ``make check-views-route``, run by ``make views``
+     - each level's LEF, read by the router as a macro in a wrapper die with one port for each signal pin (the slice in R0 and MX, the top in R0), is placed on the tracks and routed to every signal pin with no pin access error, no violation left and every net in one piece (run record LEF read back by the router)
+   * - ``make check-views-route-fault``, run by ``make check-views-fault``
+     - the same check stops on a slice LEF with ``clk`` half an M5 pitch off its track, on a top LEF with ``st_valid`` buried under the obstructions, and on a damaged routed wrapper
    * - ``make views-compare``
      - every arc of every model of both levels bounds flat timing at each of nine points spanning its tables, in ``func`` at SS, TT and FF and in ``shift`` at SS and FF, every model arc has a flat figure and every flat figure an arc, and every line of both is read
    * - ``make views-compare-fault``
@@ -182,65 +186,66 @@ Model against flat timing
 ``make views-compare`` times each routed level flat with the constraints of the mode, their derates and clock uncertainty included, and puts each port's figures beside the model's arcs.
 The slice is timed from its own netlist and parasitics, and the top with each slice as its own routed netlist and parasitics (the inputs of ``make flat-top``).
 Every port delay is set to 0 against its own clock at the port, so that a setup or hold figure is the check against the clock edge at the port and a clock-to-output figure is the arrival at the port.
-Each level and mode is timed at three clock slews, three data slews and three loads: both ends of the widest table and the index that all tables share nearest the middle (0, 160 and 319.9 ps and 0.10, 46.08 and 92.16 fF for the slice, 0, 160 and 319.9 ps and 0.016, 46.08 and 92.16 fF for the top).
+Each level and mode is timed at three clock slews, three data slews and three loads: both ends of the widest table and the index that all tables share nearest the middle (0, 160 and 319.9 ps and 0.097, 46.08 and 92.16 fF for the slice, 0, 160 and 319.9 ps and 0.041, 92.16 and 184.32 fF for the top, whose output tables reach further).
 A late arc or a setup or hold check bounds flat timing when it is at or above the flat figure, and an early arc when it is at or below, within the 0.01 ps to which the model is printed.
+Between its anchor points a table is linear and flat timing is not, so every arc but a reset bound is moved 0.05 ps past its anchored figure, which covers the largest miss seen between anchors (0.013 ps).
 
 The worst margins below are model less flat (flat less model for early arcs) over all ports and the nine points, in ps.
-The release 1.0 models are the committed ones of release 1.0, compared with the same flat figures.
-The bounded figures are taken from the comparison's list of every arc at every point, to 0.001 ps.
+Release 1.0's figures compare its committed models with flat timing of its own layouts (run record Bounded timing models).
+Release 1.1's are those of ``make views-compare`` on its layouts (commit fe5cd76), from the comparison's worst margin of each class.
 
 .. list-table::
    :header-rows: 1
 
    * - level, mode, corner
-     - late, release 1.0 / bounded
+     - late, release 1.0 / 1.1
      - early
      - setup
      - hold
    * - ``vrf_slice`` func SS
-     - -42.47 / 0.007
-     - -38.03 / 0.225
-     - -25.04 / -0.002
-     - -8.01 / 0.005
+     - -42.47 / 0.07
+     - -38.03 / 0.22
+     - -25.04 / 0.05
+     - -8.01 / 0.05
    * - ``vrf_slice`` func TT
-     - -27.88 / 0.003
-     - -25.65 / 0.144
-     - -25.04 / -0.003
-     - -8.01 / 0.001
+     - -27.88 / 0.06
+     - -25.65 / 0.17
+     - -25.04 / 0.05
+     - -8.01 / 0.06
    * - ``vrf_slice`` func FF
-     - -19.69 / -0.002
-     - -18.39 / 0.099
-     - -25.05 / -0.004
-     - -8.01 / 0.005
+     - -19.69 / 0.05
+     - -18.39 / 0.15
+     - -25.05 / 0.05
+     - -8.01 / 0.05
    * - ``vrf_top`` func SS
-     - -62.57 / 0.024
-     - -59.99 / 0.035
-     - -517.26 / -0.004
-     - -8.01 / 0.012
+     - -62.57 / 0.08
+     - -59.99 / 0.05
+     - -517.26 / 0.00
+     - -8.01 / 0.06
    * - ``vrf_top`` func TT
-     - -42.77 / 0.001
-     - -41.91 / 0.021
-     - -369.86 / -0.005
-     - -8.02 / -0.001
+     - -42.77 / 0.05
+     - -41.91 / 0.05
+     - -369.86 / 0.00
+     - -8.02 / 0.05
    * - ``vrf_top`` func FF
-     - -31.99 / 0.000
-     - -31.32 / 0.019
-     - -280.50 / -0.005
-     - -8.01 / 0.002
-   * - ``vrf_slice`` shift SS, FF (no release 1.0 model)
-     - 0.007, -0.002
-     - 0.225, 0.099
-     - -0.001, -0.004
-     - 0.005, 0.005
-   * - ``vrf_top`` shift SS, FF (no release 1.0 model)
-     - 0.024, 0.000
-     - 0.035, 0.019
-     - -0.005, -0.005
-     - 0.012, 0.002
+     - -31.99 / 0.06
+     - -31.32 / 0.07
+     - -280.50 / 0.00
+     - -8.01 / 0.05
+   * - ``vrf_slice`` shift SS, FF (new in release 1.1)
+     - 0.07, 0.05
+     - 0.22, 0.15
+     - 0.04, 0.05
+     - 0.05, 0.05
+   * - ``vrf_top`` shift SS, FF (new in release 1.1)
+     - 0.08, 0.06
+     - 0.05, 0.07
+     - 0.05, 0.05
+     - 0.06, 0.05
 
 The release 1.0 setup figures of ``vrf_top`` are those of ``rst_reg_n``, whose written check subtracted the clock latency.
-Every bounded arc lies at most 0.005 ps on the unsafe side of flat timing, inside the 0.01 ps to which the model is printed, and ``make views-compare`` passes on all four level and mode pairs.
-These figures were measured on the layouts of release 1.0 (commit 25f2b59) with ``make views`` and ``make views-compare``, and those of release 1.1's layouts will replace them.
+The top's setup margin of 0.00 ps is that of the reset pins, whose checks are the block's own bound.
+Every arc of release 1.1's models bounds flat timing at every point, and ``make views-compare`` passes on all four level and mode pairs.
 
 Clocks and resets
 -----------------
@@ -250,7 +255,7 @@ The block carries it to the centre of its spine and balances its own tree, so th
 ``clk_reg`` enters on the south edge and is asynchronous to ``clk`` in functional operation.
 In scan shift the tester drives both clocks in phase at 100 MHz.
 
-The latencies are the rising clock arrivals at the register clock pins in flat timing, from an ideal edge at the clock port and without derates (make views-compare on the layouts of commit 25f2b59).
+The latencies are the rising clock arrivals at the register clock pins in flat timing, from an ideal edge at the clock port and without derates (make views-compare on the layouts of release 1.1, commit fe5cd76).
 Each entry gives the mean and, in parentheses, the range of the late arrival (ps).
 
 .. list-table::
@@ -263,21 +268,21 @@ Each entry gives the mean and, in parentheses, the range of the late arrival (ps
      - FF
    * - ``clk``
      - the top's own, 1,909
-     - 485.8 (450.8 to 505.9)
-     - 347.5 (323.9 to 360.9)
-     - 268.6 (252.3 to 278.2)
+     - 493.8 (465.5 to 517.1)
+     - 353.2 (332.8 to 368.7)
+     - 273.3 (257.5 to 284.0)
    * - ``clk``
      - the slices', 29,184
-     - 476.5 (462.8 to 494.6)
-     - 342.9 (333.7 to 356.8)
-     - 267.5 (258.8 to 279.3)
+     - 487.5 (470.0 to 499.9)
+     - 350.2 (337.6 to 358.7)
+     - 272.6 (262.0 to 280.1)
    * - ``clk_reg``
      - the register port's, 57
-     - 468.3 (467.3 to 468.9)
-     - 322.2 (320.9 to 322.9)
-     - 238.1 (236.4 to 239.1)
+     - 471.9 (470.2 to 475.4)
+     - 324.3 (322.7 to 326.6)
+     - 239.6 (237.9 to 240.8)
 
-The early arrivals are 9 to 28 ps below the late ones on average at every corner.
+The early arrivals are 9 to 24 ps below the late ones on average at every corner.
 No slice register is clocked by ``clk_reg``.
 The port budgets that the block's constraints assume are tabled in the design plan, section Ports, with a ``BUFx4_ASAP7_75t_R`` driving each input and 4 fF on each output.
 The scan pins are timed in functional operation at 100 ps outside, and they carry no data there.
@@ -361,11 +366,11 @@ At power-up ``rst_n`` and ``rst_reg_n`` must be asserted together (see Clocks an
 Known limits
 ------------
 
-* The bounded models lie up to 0.005 ps below flat timing in some setup checks, which the comparison accepts as within the model's printed step of 0.01 ps.
 * The models were compared with flat timing at nine points of each table, not between them, and the ``shift`` models at SS and FF only.
   Four of the nine points of each arc are anchor points of the bounding, so there the comparison sets the writing session's figures against flat timing, which reads its own extraction of the same layout; only the five points on the middle slew or load test the tables between anchors.
 * The ``shift`` models were checked for their ports and against flat timing only, and were not read into a chip-level timing run.
 * The top's model is written from the slices' own netlists and parasitics, so it must be written again whenever the slice's layout changes.
 * The latencies are for an ideal edge at the clock ports, so the delay of the core's own clock driver comes on top.
 * The flat run reads the slice's SPEF with some nets listed more than once, and the timer sums them, as ``make flat-top`` does.
-* The LEF was not read back by a router, and the netlist and SPEF were checked only through their ports.
+* The LEF was read back by a router with its signal pins only: routes over the blocks, supply pins and pin access among neighbouring cells were not tried.
+* The netlist and SPEF were checked only through their ports.

@@ -75,7 +75,7 @@ At both levels the rails reach M5 through stacked V2 to V4 vias.
      - 30 um long landing
      -
 
-The layouts analysed below were built with these settings at commit 25f2b59, the slice's unchanged since commit a3f5c53.
+The layouts analysed below are those of release 1.1 (commit fe5cd76), whose grids are built with the same settings as release 1.0's (commit 25f2b59).
 
 A slice's M6 pins join the top's M7 straps where the two cross on the same net, through V6 arrays at a cut pitch of 0.078 um.
 Over ``u_slice_0`` the top's final layout of commit 25f2b59 holds 378 such arrays of 4 by 7 cuts for each net (counted in its DEF).
@@ -130,20 +130,22 @@ The data pins of the newly clocked entries keep their workload activity.
      - ratio
      - run
    * - one slice
-     - 4.379
-     - 12.616
-     - 2.881
-     - run record Release 1.0, commit 25f2b59
+     - 3.113 (release 1.0: 4.379)
+     - 10.805 (12.616)
+     - 3.471 (2.881)
+     - run record Release 1.1, commit fe5cd76
    * - the top's own cells
-     - 13.346
-     - 14.381
-     - 1.078
-     - run record Release 1.0, commit 25f2b59
+     - 13.175 (13.346)
+     - 14.161 (14.381)
+     - 1.075 (1.078)
+     - run record Release 1.1, commit fe5cd76
    * - whole block
-     - 48.382
-     - 115.313
-     - 2.383
-     - run record Release 1.0, commit 25f2b59
+     - 38.082 (48.382)
+     - 100.599 (115.313)
+     - 2.642 (2.383)
+     - run record Release 1.1, commit fe5cd76
+
+Release 1.1 holds the D pins of idle register file entries still, which lowered the workload's power more than the opened clocks' share, so the ratio rose while both powers fell.
 
 The workload figures equal those of the sign-off power check of the same layouts.
 
@@ -163,7 +165,7 @@ Two figures are then held to 3% on each rail:
 * the sum, which adds for each slice copy the top's drop at that copy's supply pins to the slice's worst drop, and takes the top's own cells alone,
 * the one grid, in which each slice block is replaced by the slice's cells and its supply wiring from M1 to the M6 straps, moved to the block's place and orientation, and every instance draws the power that its own level's solution gave it.
 
-The one grid has 1,888,596 supply terminals per net (run record Release 1.0, commit 25f2b59).
+The one grid has 1,897,609 supply terminals per net (run record Release 1.1, commit fe5cd76).
 At the workload the solver must agree with sign-off within 10%, and a figure is scaled up by the ratio where the solver reads lower.
 
 The layer resistances are sign-off's: 1.268 ohm a square on M1, 0.401 on M7 and 17.2 ohm a cut on V1 to V3.
@@ -184,31 +186,31 @@ At the workload each level meets its share on both rails.
      - worst point
      - run
    * - slice VDD
-     - 0.166% (1.16 mV)
+     - 0.125% (0.88 mV), release 1.0 0.166%
      - 0.4%
-     - ``clkbuf_leaf_22_clk`` (34.884, 38.070)
-     - run record Release 1.0, commit 25f2b59
+     - ``clkbuf_leaf_8_clk`` (30.996, 74.250)
+     - run record Release 1.1, commit fe5cd76
    * - slice VSS
-     - 0.195% (1.36 mV)
+     - 0.151% (1.06 mV), release 1.0 0.195%
      - 0.4%
-     - ``clkbuf_leaf_22_clk`` (34.884, 37.800)
-     - run record Release 1.0, commit 25f2b59
+     - ``u_ex_d_gate.u_icg`` (27.702, 73.980)
+     - run record Release 1.1, commit fe5cd76
    * - top VDD
-     - 0.763% (5.34 mV)
+     - 0.690% (4.83 mV), release 1.0 0.763%
      - 1.1%
-     - ``clkbuf_leaf_14__02913_`` (6.426, 215.730)
-     - run record Release 1.0, commit 25f2b59
+     - ``clkbuf_leaf_12__02913_`` (6.642, 215.730)
+     - run record Release 1.1, commit fe5cd76
    * - top VSS
-     - 0.628% (4.40 mV)
+     - 0.506% (3.54 mV), release 1.0 0.628%
      - 1.1%
-     - ``clkbuf_2_1_0_clock_tap_2_net`` (213.894, 116.640)
-     - run record Release 1.0, commit 25f2b59
+     - ``clkbuf_leaf_2_clock_tap_3_net`` (215.298, 93.960)
+     - run record Release 1.1, commit fe5cd76
 
 These are the sign-off figures.
-The solver reads the same on the slice's rails, 0.764% on the top's VDD and 0.634% on its VSS (ratios 0.999 and 0.990), within the 10% allowed (run record Release 1.0, commit 25f2b59).
+The solver reads the same on the slice's rails, 0.691% on the top's VDD and 0.512% on its VSS (ratios 0.999 and 0.988), within the 10% allowed (run record Release 1.1, commit fe5cd76).
 
 At 1.25 times the all-gates-open power both figures meet the 3% on both rails.
-All figures in this table come from run record Release 1.0, commit 25f2b59.
+All figures in this table come from run record Release 1.1, commit fe5cd76, and release 1.0's (commit 25f2b59) follow in brackets.
 
 .. list-table::
    :header-rows: 1
@@ -217,35 +219,35 @@ All figures in this table come from run record Release 1.0, commit 25f2b59.
      - VDD
      - VSS
    * - slice, worst instance
-     - 0.402%, ``u_regfile.g_entry[52].u_gate.u_icg`` (36.018, 38.070)
-     - 0.470%, ``u_regfile.g_entry[55].u_gate.u_icg`` (34.830, 37.800)
+     - 0.227%, ``regfile_spine2_buffer`` (38.826, 26.190) [0.402%]
+     - 0.232%, ``u_ex_d_gate.u_icg`` (27.702, 73.980) [0.470%]
    * - top, worst own cell
-     - 1.649%, ``clkbuf_leaf_14__02913_`` (6.426, 215.730)
-     - 1.479%, ``clkbuf_2_1_0_clock_tap_2_net`` (213.894, 116.640)
+     - 1.514%, ``clkbuf_leaf_12__02913_`` (6.642, 215.730) [1.649%]
+     - 1.315%, ``clkbuf_leaf_2_clock_tap_3_net`` (215.298, 93.960) [1.479%]
    * - top, at the pins of the worst slice
-     - 1.613%, ``u_slice_4``
-     - 1.571%, ``u_slice_6``
+     - 1.405%, ``u_slice_4`` [1.613%]
+     - 1.362%, ``u_slice_6`` [1.571%]
    * - sum
-     - 2.016%, ``u_slice_4``
-     - 2.041%, ``u_slice_6``
+     - 1.631%, ``u_slice_4`` [2.016%]
+     - 1.594%, ``u_slice_6`` [2.041%]
    * - one grid
-     - 1.652% (9.25 mV before the factor), ``u_slice_4``
-     - 1.891% (10.59 mV before the factor), ``u_slice_6``
+     - 1.420% (7.95 mV before the factor), top cells [1.652%]
+     - 1.560% (8.73 mV before the factor), ``u_slice_2`` [1.891%]
    * - limit
      - 3%
      - 3%
 
-The held figure is the larger one, 2.041% on VSS, which leaves 0.96 points of the 3%.
-The slice's drop at 1.25 times the opened power exceeds 0.4%, but the share applies at the workload, where the slice reads 0.195%.
+The held figure is the larger one, 1.631% on VDD, which leaves 1.37 points of the 3% (release 1.0 held 2.041% on VSS).
+The slice's drop at 1.25 times the opened power is 0.23% on each rail, inside its workload share, where release 1.0's exceeded it at 0.47%.
 
 The one-grid solution was not run at the workload, so no one-grid figure exists there.
 
 Worst points
 ------------
 
-In every slice the worst points are the register file's clock gates and leaf buffers just west of the slice's centre (about 35 um, 38 um in the slice's frame), where the gated clocks of all entries switch once every gate is open.
-The drop there lies mostly in the cell rails and their stacks to M5.
-The one grid finds the same kinds of cell near the same place in each copy, and its worst points lie in the north row of slices.
+In release 1.0 the worst points of every slice were the register file's clock gates and leaf buffers just west of the slice's centre, where the gated clocks of all entries switch once every gate is open.
+In release 1.1 the entry gates stand in a column at the rows' centres and drive only two buffers each, and the worst points moved to a spine buffer of that column (VDD) and a stage clock gate in the north half (VSS), at about half release 1.0's drop.
+The one grid finds the same cells in each copy, and its worst VSS points lie in ``u_slice_2`` and ``u_slice_6``.
 
 The top's own VDD point is a clock leaf buffer in the north-west corner of the die.
 The nearest VDD bumps stand 55 um and 70 um from it, so its current crosses the upper mesh into the corner.
@@ -284,7 +286,7 @@ Where margin is wanted, the slice gains most from its rails under the register f
 Drop maps
 ---------
 
-Each map shows the drop of one rail at 1.25 times the all-gates-open power, as the worst drop in each 1.08 um square, on a scale from 0 to 2% of 0.70 V (``make drop-maps``, from the solutions of the run record Release 1.0, commit 25f2b59).
+Each map shows the drop of one rail at 1.25 times the all-gates-open power, as the worst drop in each 1.08 um square, on a scale from 0 to 2% of 0.70 V (``make drop-maps``, from the solutions of the run record Release 1.1, commit fe5cd76).
 The top's map labels each slice with the drop at its pins, and every map outlines the keep-out.
 
 .. image:: images/drop_slice_VDD.png

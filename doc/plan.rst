@@ -58,6 +58,12 @@ Clock gates and synchronizers are instantiated through wrapper modules.
      - top
      - two-flop synchronizers for ``rst_n`` and ``rst_reg_n``, and the registered distribution of the core reset
 
+Each register file entry is clocked only when it is written, through its own clock gate, whose enable is the OR of its W0 and W1 hits.
+The entry's D input is formed from its own hits: W0 data on a W0 hit, W1 data when only W1 hits, and 0 otherwise, so W0 wins when both ports write one entry and the D pins of an entry that is not written stay still.
+In release 1.0 every entry selected W0 data on its W0 hit and W1 data otherwise, so the W1 bus's new data reached the D pins of 78 idle entries in every cycle, which cost 0.549 mW in the selects and 0.453 mW on the flops' data pins of each slice (run record Power at the workload).
+The change is proved equal to release 1.0's register file at the slice's ports with the clock gates kept (``make equiv-regfile``, which fails on a select that lets W1 data into an entry that both ports write).
+The W1 hit now drives its entry's 40 selects as well as the gate enable, and the write path keeps +91.6 ps at SS to the D pins and +89.7 ps to the gate enables in release 1.1's sign-off, against +95.8 ps and +104.1 ps in release 1.0's.
+
 Pipeline
 --------
 
@@ -185,9 +191,14 @@ From there an H of matched arms feeds one tap in the middle of each column of sl
 The bar of the H runs 4 um below the keep-out, so no arm passes round it (run record Top clock tree and repair).
 
 The slice's internal insertion delay was budgeted at 150 ps at SS.
-The routed slice measures 186 ps at SS by sign-off's extraction and 188 ps by the flow's own, and this replaces the budget (run record Slice back end to GDS).
-The clock gate and the leaf buffer behind it take about 70 ps of it.
-An LVT tree would save about 20 ps for twice the buffers and their leakage, so the RVT tree was kept.
+The routed slice of release 1.0 measured 186 ps at SS by sign-off's extraction, and this replaced the budget (run record Slice back end to GDS).
+
+In release 1.0 the placer spread each register file entry's 40 flops over about 54 um by 16 um, and the tree builder split each gated net into three to six leaves in a fine or a coarse mode that the core size tipped (274, 311 and 438 buffers on three cores within 2%, run record Slice clock tree size).
+Since release 1.1 the place stage puts the register file down first (``flow/slice/regfile_place.tcl``), one entry to a flop row with its bits in the order of the read data pins, so that each bit's 80 flops form a column under its pins and beside its write data wire.
+Each entry's gate (an LVT ``ICGx3``) stands at its row's centre and drives one LVT ``BUFx12f`` for each half, and a fixed spine of eight buffers feeds ten gates each.
+Gates, half buffers, spine and their nets are kept, so the builder balances only the nets above the gates, and its leaf clusters hold at most 10 sinks within 60 um, so the leaves below the other 16 gates follow their flop counts.
+The tree has 249 buffers on the frozen core, 168 of them at and below the entry gates, and 240 and 247 on cores 0.54 um smaller and larger a side, within 3.8% (run record Register file placement and the slice clock tree).
+The routed slice of release 1.1 measures 196 ps of insertion at SS in sign-off.
 
 The top's own registers, port registers included, are balanced to one latency that is later than the slice clock pins by the slice's insertion delay, to keep the skew small on paths between the spine and the slices.
 The tree reads that delay from the slice's SS Liberty view, as the midpoint of its early and late clock tree paths at the slew seen at the pins (172.2 ps), so the top's target follows the slice whenever the slice's views are written again (run record Top clock tree and repair).
@@ -195,7 +206,8 @@ No delay cell was put at the slice pins, because one would overshoot by 39.9 ps.
 A trunk fed from the west end would spread the column taps by about 145 ps and put the east port registers up to 195 ps after the west ones at SS (review finding R8).
 The sign-off clocks check holds registers on port paths near their mean arrival (for ASAP7, 5% of the period or 30 ps), and the tree is built to keep them within 30 ps.
 The decode registers on ``op_bus`` and ``ld_`` hang two buffer levels below their clock gates, so the tree step feeds those gates from one level higher wherever that keeps the west port registers within 30 ps of the mean in its own estimate.
-That took about 550 hold cells off the routed top, and the port registers stand 33.4 ps from the mean at SS in sign-off, against 41.7 ps (run records Cell growth from placement to routing and Release 1.0).
+That took about 550 hold cells off the routed top of release 1.0, and the port registers of release 1.1 stand 28.3 ps from the mean at SS in sign-off, against 41.7 ps (run records Cell growth from placement to routing and Release 1.1).
+The top's hold cells sit mostly on the west port inputs, where the port budgets and the 5% derates on about 280 ps of unshared clock path set the shortfall, and not a balance that the tree could remove (run record Hold cells of the top).
 
 ``clk_reg`` has its own tree of 58 sinks from the south edge.
 In ``shift`` both clocks are timed as one, so its root is delayed by 15 ``BUFx2`` cells to bring it within about 50 ps of the core registers.
@@ -286,7 +298,8 @@ Slices 0 to 3 form the south row from west to east with orientation R0, and slic
 The slice's core is near-square and sized for 52% utilization of cells and taps, counting the netlist at its scan flop area and growing it by 9% for the repair and clock buffers still to come.
 Placement adds 5 to 6% to the synthesized area and routing another 5.5 to 7.3%, mostly in the clock tree, and both stages are held to 52% within 2 points, so the core is sized for about 50.2% at placement.
 At 80 entries this gives a core of 73.440 um a side and an outline of 75.600 um a side, with a margin of 1.08 um on each side.
-Utilization is 50.2% at placement and 52.6% after routing (run record Slice core between placement and routing).
+Utilization was 50.2% at placement and 52.6% after routing in release 1.0 (run record Slice core between placement and routing).
+Since release 1.1 the flow takes the core as its frozen dimensions, so a changed netlist keeps the outline, and release 1.1's slice fills 50.8% at placement and 51.7% after routing (run record Release 1.1).
 The plan had put the slice at about 80 um on a side, the size that 26,000 instances at 0.128 um² each would need at 52%.
 The slice is smaller because ``ENTRIES`` cannot bring it to that count (see Cells).
 
@@ -503,21 +516,21 @@ Static drop is linear in the load current, so the factor 1.25 applies to the sol
      - limit
      - run record
    * - slice
-     - 4.38 mW
-     - 0.195%
+     - 3.11 mW (release 1.0: 4.38 mW)
+     - 0.125% on VDD, 0.151% on VSS (0.166%, 0.195%)
      - 0.4%
-     - Release 1.0
+     - Release 1.1
    * - top
-     - 48.38 mW, of which 35.04 mW are the eight slices
-     - 0.763% on VDD, 0.628% on VSS
+     - 38.08 mW, of which 24.91 mW are the eight slices (48.38 mW and 35.04 mW)
+     - 0.690% on VDD, 0.506% on VSS (0.763%, 0.628%)
      - 1.1%
-     - Release 1.0
+     - Release 1.1
 
-On the final layouts (run record Release 1.0) every gate open raises a slice from 4.38 to 12.62 mW and the top's own cells from 13.35 to 14.38 mW.
-The worst point at 1.25 times that power is 2.02% on VDD, the top's drop at the pins of ``u_slice_4`` (1.61%) and the slice's own (0.40%), and 2.04% on VSS at ``u_slice_6`` (1.57% and 0.47%), within the 3% of the requirement.
+On the layouts of release 1.1 every gate open raises a slice from 3.11 to 10.80 mW and the top's own cells from 13.18 to 14.16 mW, so the block draws 100.6 mW against 115.3 mW in release 1.0, where a slice rose from 4.38 to 12.62 mW and the top's own cells from 13.35 to 14.38 mW.
+The worst point at 1.25 times that power is 1.63% on VDD, the top's drop at the pins of ``u_slice_4`` (1.40%) and the slice's own (0.23%), and 1.59% on VSS at ``u_slice_6`` (1.36% and 0.23%), within the 3% of the requirement (2.02% and 2.04% in release 1.0).
 The solver reproduced sign-off's drop at the workload on all four rails.
 A slice's pins are one node to the top's solver, as they are to sign-off, so that sum leaves out the spread of the top's drop over a slice's area.
-Solved as one grid, with each slice's cells and supply wiring in place of its block, the drop at 1.25 times is 1.65% on VDD and 1.89% on VSS, below the sum, and the check holds both (run records Drop of both levels as one grid and Release 1.0).
+Solved as one grid, with each slice's cells and supply wiring in place of its block, the drop at 1.25 times is 1.42% on VDD and 1.56% on VSS (1.65% and 1.89% in release 1.0), below the sum, and the check holds both (run records Drop of both levels as one grid and Release 1.1).
 
 
 Budgets

@@ -218,126 +218,126 @@ Top
      - 1.008
      - 0.000
      - 1.125
-     -
+     - 1.107
    * - crossbar result registers
      - 320
      - 0.065
      - 0.539
      - 0.000
      - 0.604
-     -
+     - 0.593
    * - crossbar select
      - 7,640
      - 0.401
      - 0.344
      - 0.006
      - 0.751
-     -
+     - 0.751
    * - X1 lane repeaters
      - 296
      - 0.099
      - 0.042
      - 0.000
      - 0.142
-     -
+     - 0.147
    * - X2 lane repeaters
      - 2,975
      - 1.353
      - 0.482
      - 0.002
      - 1.838
-     -
+     - 1.770
    * - load lane repeaters
      - 1,828
      - 1.347
      - 0.779
      - 0.005
      - 2.131
-     -
+     - 2.182
    * - store lane repeaters
      - 1,848
      - 0.790
      - 0.414
      - 0.004
      - 1.209
-     -
+     - 1.205
    * - decode
      - 987
      - 0.309
      - 0.833
      - 0.004
      - 1.146
-     -
+     - 1.130
    * - store path
      - 259
      - 0.045
      - 0.428
      - 0.000
      - 0.473
-     -
+     - 0.475
    * - collector
      - 933
      - 0.016
      - 0.188
      - 0.001
      - 0.205
-     -
+     - 0.204
    * - clock tree above the gates
      - 216
      - 0.536
      - 0.837
      - 0.000
      - 1.372
-     -
+     - 1.275
    * - clock tree below the gates
      - 150
      - 0.466
      - 0.460
      - 0.000
      - 0.927
-     -
+     - 0.876
    * - clock gates
      - 53
      - 0.246
      - 0.172
      - 0.002
      - 0.420
-     -
+     - 0.381
    * - hold buffers
      - 2,299
      - 0.185
      - 0.660
      - 0.000
      - 0.845
-     -
+     - 0.930
    * - rest
      - 1,292
      - 0.065
      - 0.093
      - 0.002
      - 0.160
-     -
+     - 0.149
    * - top's own cells
      - 21,736
      - 6.040
      - 7.278
      - 0.028
      - 13.346
-     -
-   * - slices, 8 at 4.379 mW
+     - 13.176
+   * - slices, 8 at 4.379 mW (3.113 mW in release 1.1)
      - 8
      - 15.529
      - 19.405
      - 0.101
      - 35.036
-     -
+     - 24.906
    * - block
      -
      -
      -
      -
      - 48.382
-     -
+     - 38.082
 
 The decode, store path and collector rows hold those modules' registers as well as their logic.
 
@@ -384,6 +384,9 @@ The W1 hit reaches the gate enables 64 ps earlier than the W0 hit (168.0 against
 The new fanout therefore fits the margin, but this is an estimate from release 1.0's layout and must be confirmed by the same target on release 1.1's sign-off run.
 The W1 data paths alone (``shift_s3`` and ``xbar_t`` to the D pins) were not reported separately.
 
+On release 1.1's sign-off run (commit fe5cd76) the same target reads +91.6 ps from the W0 sources and from ``rst_d`` to the D pins, +98.8 ps from the W0 address and enable, +152.9 ps from the W1 address and enable (``vd_t[2]`` to ``g_entry[36].data[3]``), +89.7 ps from any register to the entry gate enables, +118.6 ps from the W0 address and +113.7 ps from the W1 address to them.
+The W1 hit's new fanout costs nothing that shows: the worst write path lost 4.2 ps to the D pins and 14.4 ps to the gate enables, both to the new placement rather than to the select.
+
 Where release 1.1 can save
 --------------------------
 
@@ -393,6 +396,15 @@ The selects and the D-pin power together (about 1.0 mW a slice, 8 mW on the bloc
 The data repeaters switch for the same reason, and a select that holds the D input still when the entry is not written would cut their load toggling as well, which this breakdown cannot separate from their own switching.
 The clock pins of the register file flops take only 0.08 mW, so the entry gates already do their job.
 On the top, the load, X2 and store lane repeaters (5.2 mW) are the largest share of the top's own 13.35 mW and are outside the scope of release 1.1.
+
+Release 1.1
+-----------
+
+The release 1.1 columns come from the same target on release 1.1's sign-off runs (commit fe5cd76), where the slice draws 3.113 mW and the block 38.082 mW, 13.175 mW of it in the top's own cells.
+The new write select took the selects from 0.549 to 0.056 mW and the flops' data pins from 0.453 to 0.028 mW.
+The register file rows and the tree above the gates took the slice's clock tree and entry gates from 1.124 to 0.798 mW, and the shorter write data wires the repeaters from 0.655 to 0.586 mW.
+In the top the hold cells rose from 0.845 to 0.930 mW (2,612 cells against 2,299) and the clock tree fell from 2.299 to 2.151 mW, and the top's own cells came to 13.175 mW against 13.346 mW.
+No group of release 1.1 landed in "rest" beyond its release 1.0 share (0.157 mW in the slice, 0.149 mW in the top).
 
 Not checked
 -----------

@@ -260,6 +260,17 @@ The routed repair then found the ``clk`` to ``clk_reg`` paths short and added 65
 The west port inputs, whose tree did not change, took 143 more cells at global route, so the padding there varies by more than the change can save.
 The lead stays at 60 ps in ``flow/top.mk``.
 
+Release 1.1
+-----------
+
+``make hold-sources-top`` on release 1.1's routed top (commit fe5cd76) counts 2,612 hold cells (1,969 after the tree, 636 at global route, 7 routed), against 2,299 in release 1.0.
+The west port inputs hold 2,115 of them (1,750 in release 1.0), with the port edge at 241.2 ps, the capture at 287.6 ps, 14.0 ps of own data delay and 38.2 ps of slack left after routing.
+The tree step moved the gates of ``u_gate_a_ex`` and ``u_gate_a_st`` one level up, and kept ``u_gate_a_ld``, which holds 263 of the 321 west port registers, because one level up would have put its registers 51.4 ps from the mean against the 30 ps that the step allows.
+Release 1.0 had moved ``u_gate_a_ld`` and ``u_gate_a_st`` instead, so the 365 more cells on the west ports follow from the tree step's choice and not from a new skew.
+Trying the gate with the most port registers first was tried on the same placement and gave the same choice, so the order was left as it was.
+The global-route repair now adds no buffers in its setup pass (run record Release 1.1), and its hold pass added 632 cells.
+The top's own cells draw 13.175 mW at the workload, 0.930 mW of it in hold cells (run record Power at the workload).
+
 Not fixed, and why
 ------------------
 

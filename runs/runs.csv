@@ -71,3 +71,9 @@ top-bands,uncommitted,top routed and filled (extracted),5.6,0.0,7.1,0,0,2780.0,2
 2026-12-25-release-1.0,25f2b59,clean make signoff top release sign-off (SIGNOFF PASS),27.7,0.0,8.5,0,0,2858.7,21736,,,
 2026-12-25-release-1.0,25f2b59,clean make signoff drop at 1.25x all-gates-open (sum VDD 2.016% VSS 2.041%; one grid 1.652% 1.891%),,,,,,,,,,
 2026-12-25-ci-side-by-side,39c1a4d,continuous integration in a clean clone (11 of 11 pass 647 s),,,,,,,,,,
+2026-12-25-power-at-the-workload,d01d756,slice register file select change on the release 1.0 flow: power only at TT (3.699 mW; 442 tree buffers),,,,,,,,,,
+2026-12-25-regfile-placement-trial,34da974,slice rows arrangement repair after the tree (placement estimate) on cores 72.90 73.44 73.98 (240 239 240 tree buffers),30.6,0.0,13.9,,,,,195.8,40.3,51.5
+2026-12-25-release-1.1,1b3cece,slice routed and filled (extracted; 249 tree buffers),57.0,0.0,14.0,0,0,2765.4,15281,198.4,45.4,51.7
+2026-12-25-release-1.1,1b3cece,slice whole sign-off recorded (SIGNOFF PASS; 3.113 mW),65.7,0.0,13.1,0,0,2765.4,15281,196.4,,51.7
+2026-12-25-release-1.1,1b3cece,top routed and filled (extracted; 2612 hold cells),30.0,0.0,7.3,0,0,2838.6,21975,,,
+2026-12-25-release-1.1,1b3cece,top whole sign-off recorded (SIGNOFF PASS; 38.082 mW block 13.175 mW own),31.0,0.0,6.6,0,0,2838.6,21975,498.4,28.3,

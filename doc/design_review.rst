@@ -171,7 +171,7 @@ None changed the architecture, so the plan needed no new review, and none was me
      - Run record Cell growth from placement to routing, and the clocks check of the top's sign-off, which holds the port registers within 5% of the period of the mean
    * - L2
      - Three nearly equal slice cores gave clock trees of 311, 438 and 274 buffers.
-     - The tree builder falls into a fine or a coarse leaf mode, and the core size only tips it. No setting tried kept the size within 5% across the cores without a later tree, so the flow is unchanged, and the routed slice would stay inside the utilization band in either mode.
+     - The tree builder falls into a fine or a coarse leaf mode, and the core size only tips it. No setting tried kept the size within 5% across the cores without a later tree, so the flow is unchanged, and the routed slice would stay inside the utilization band in either mode. Release 1.1 fixed it at its cause: the register file is placed in rows, each gate drives its row through two buffers, and the builder balances only above the gates (findings P1 and P5).
      - Run record Slice clock tree size, and the utilization check of the placed and routed slice
    * - L3
      - ``scan_in[17]`` was timed against ``clk`` in ``func``, but its first flop is on ``clk_reg``.

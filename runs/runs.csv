@@ -77,3 +77,7 @@ top-bands,uncommitted,top routed and filled (extracted),5.6,0.0,7.1,0,0,2780.0,2
 2026-12-25-release-1.1,1b3cece,slice whole sign-off recorded (SIGNOFF PASS; 3.113 mW),65.7,0.0,13.1,0,0,2765.4,15281,196.4,,51.7
 2026-12-25-release-1.1,1b3cece,top routed and filled (extracted; 2612 hold cells),30.0,0.0,7.3,0,0,2838.6,21975,,,
 2026-12-25-release-1.1,1b3cece,top whole sign-off recorded (SIGNOFF PASS; 38.082 mW block 13.175 mW own),31.0,0.0,6.6,0,0,2838.6,21975,498.4,28.3,
+2026-12-25-release-1.1,fe5cd76,clean make signoff slice release sign-off (SIGNOFF PASS; 3.113 mW),65.7,0.0,13.1,0,0,2765.4,15281,196.4,,51.7
+2026-12-25-release-1.1,fe5cd76,clean make signoff top release sign-off (SIGNOFF PASS; 38.082 mW),31.0,0.0,6.6,0,0,2838.6,21975,498.4,28.3,
+2026-12-25-release-1.1,fe5cd76,clean make signoff drop at 1.25x all-gates-open (sum VDD 1.631% VSS 1.594%; one grid 1.420% 1.560%; 13 of 13 steps in 122.7 min),,,,,,,,,,
+2026-12-25-release-1.1,78382d4,continuous integration in a clean clone (12 of 12 pass 873 s beside the release run),,,,,,,,,,

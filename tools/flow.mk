@@ -12,6 +12,7 @@ DRAW_FLAGS := -no_init -no_splash -exit -threads $(THREADS)
 EQUIVALENCE := tools/equivalence.sh
 EQCHECK_WALL := 3600
 SIMULATE := tools/simulate.sh
+COUNT_INSTANCES := tools/count_instances.tcl
 ROUTED_REPAIR := tools/routed_repair.tcl
 
 # kit

@@ -8,13 +8,13 @@ CELL_MODEL_DIR := $(PLATFORM_DIR)/verilog/stdcell
 CELL_MODELS := $(foreach group,AO_RVT_TT_201020 INVBUF_RVT_TT_201020 OA_RVT_TT_201020 SEQ_RVT_TT_220101 SIMPLE_RVT_TT_201020,\
   $(CELL_MODEL_DIR)/asap7sc7p5t_$(group).v)
 
-.PHONY: verify scan-shift-slice scan-shift-top check-scan-shift-fault reset-rtl reset-netlist check-reset-fault \
-  check-reset-sync2-fault check-reset-netlist-fault check-reset-netlist-sync2-fault bench-four-state \
-  check-bench-four-state-fault
+.PHONY: verify scan-shift-slice scan-shift-top check-scan-shift-fault check-sync2-count-fault reset-rtl \
+  reset-netlist check-reset-fault check-reset-sync2-fault check-reset-port-fault check-reset-netlist-fault \
+  check-reset-netlist-sync2-fault check-reset-netlist-ack-sync2-fault bench-four-state check-bench-four-state-fault
 
-verify: scan-shift-slice scan-shift-top check-scan-shift-fault reset-rtl reset-netlist check-reset-fault \
-  check-reset-sync2-fault check-reset-netlist-fault check-reset-netlist-sync2-fault bench-four-state \
-  check-bench-four-state-fault
+verify: scan-shift-slice scan-shift-top check-scan-shift-fault check-sync2-count-fault reset-rtl reset-netlist \
+  check-reset-fault check-reset-sync2-fault check-reset-port-fault check-reset-netlist-fault \
+  check-reset-netlist-sync2-fault check-reset-netlist-ack-sync2-fault bench-four-state check-bench-four-state-fault
 
 # final netlists of both levels, written from the filled databases
 $(VERIFY_DIR)/vrf_slice.v: $(SLICE_DIR)/5_3_fill.odb flow/scan_shift/netlist.tcl
@@ -84,22 +84,50 @@ check-scan-shift-fault: $(VERIFY_DIR)/vrf_slice.v $(VERIFY_DIR)/cell_variants.v 
 RESET_TB := tests/reset/vrf_reset_tb.sv
 
 # Both runs must bind a probe to every vrf_sync2 of the RTL, and the
-# testbench fails on any other count.
+# testbench fails on any other count. Synthesis elaborates the top with its
+# hierarchy kept, because the simulator lists no instances.
 SYNC2_PLUSARGS := $(VERIFY_DIR)/sync2.plusargs
 
-$(SYNC2_PLUSARGS): $(TOP_RTL) tests/reset/count_instances.py
+$(SYNC2_PLUSARGS): $(TOP_RTL) $(COUNT_INSTANCES)
 	mkdir -p $(VERIFY_DIR)
-	python3 tests/reset/count_instances.py --top vrf_top --module vrf_sync2 --plusarg sync2_instances \
-	  --out $@ --list $(VERIFY_DIR)/sync2.instances $(TOP_RTL)
+	env THREADS=$(VERIFY_THREADS) $(SYNTH) $(COUNT_INSTANCES) vrf_top vrf_sync2 sync2_instances $@ \
+	  $(VERIFY_DIR)/sync2.instances $(TOP_RTL) > $(VERIFY_DIR)/sync2_count.log 2>&1 \
+	  || { tail -5 $(VERIFY_DIR)/sync2_count.log; exit 1; }
+	grep "^[0-9]* instances of vrf_sync2 below vrf_top" $(VERIFY_DIR)/sync2_count.log
+
+# The count must fail on the slice, which holds no vrf_sync2 although the
+# module is read.
+SYNC2_COUNT_FAULT_DIR := $(VERIFY_DIR)/faults/sync2_count_empty
+
+check-sync2-count-fault: $(SLICE_RTL) rtl/vrf_sync2.sv $(COUNT_INSTANCES)
+	rm -rf $(SYNC2_COUNT_FAULT_DIR) && mkdir -p $(SYNC2_COUNT_FAULT_DIR)
+	! env THREADS=$(VERIFY_THREADS) $(SYNTH) $(COUNT_INSTANCES) vrf_slice vrf_sync2 sync2_instances \
+	  $(SYNC2_COUNT_FAULT_DIR)/sync2.plusargs $(SYNC2_COUNT_FAULT_DIR)/sync2.instances $(SLICE_RTL) rtl/vrf_sync2.sv \
+	  > $(SYNC2_COUNT_FAULT_DIR)/count.log 2>&1
+	grep "^no instance of vrf_sync2 below vrf_slice" $(SYNC2_COUNT_FAULT_DIR)/count.log
+	test ! -e $(SYNC2_COUNT_FAULT_DIR)/sync2.plusargs
+
+# Each reset run is made three times: from power-up as written, and with clk
+# started after the second clk_reg edge and reads abandoned by rst_reg_n at
+# every step of the handshake, with clk_reg at 100 MHz and at 33.3 MHz.
+RESET_LATE_CLOCK := +core_clock_delay=20000 +abandoned_transfers=96
+RESET_LATE_CLOCK_SLOW := +reg_period=30000 +core_clock_delay=50000 +abandoned_transfers=96
+
+# $(call reset_runs,NAME,LOG,ARGUMENTS)
+define reset_runs
+	$(VERIFY_SIM) $(1) $(2).log vrf_reset_tb $(3)
+	$(VERIFY_SIM) $(1)-late-clock $(2)_late_clock.log vrf_reset_tb $(3) $(RESET_LATE_CLOCK)
+	$(VERIFY_SIM) $(1)-late-clock-slow $(2)_late_clock_slow.log vrf_reset_tb $(3) $(RESET_LATE_CLOCK_SLOW)
+endef
 
 reset-rtl: $(TOP_RTL) $(RESET_TB) $(SYNC2_PLUSARGS)
-	$(VERIFY_SIM) reset-rtl $(VERIFY_DIR)/reset_rtl.log vrf_reset_tb --args $(SYNC2_PLUSARGS) $(RESET_TB) $(TOP_RTL)
+	$(call reset_runs,reset-rtl,$(VERIFY_DIR)/reset_rtl,--args $(SYNC2_PLUSARGS) $(RESET_TB) $(TOP_RTL))
 
 RESET_NETLIST_PROBES := tests/reset/vrf_reset_netlist_probes.sv
 
 reset-netlist: $(VERIFY_NETLISTS) $(RESET_TB) $(RESET_NETLIST_PROBES) $(SYNC2_PLUSARGS)
-	$(VERIFY_SIM) reset-netlist $(VERIFY_DIR)/reset_netlist.log vrf_reset_tb --gates --args $(SYNC2_PLUSARGS) \
-	  $(RESET_TB) $(RESET_NETLIST_PROBES) $(VERIFY_NETLISTS)
+	$(call reset_runs,reset-netlist,$(VERIFY_DIR)/reset_netlist,--gates --args $(SYNC2_PLUSARGS) $(RESET_TB) \
+	  $(RESET_NETLIST_PROBES) $(VERIFY_NETLISTS))
 
 # The same run must fail on a copy of the RTL whose st_valid register has
 # lost its reset.
@@ -115,7 +143,8 @@ check-reset-fault: $(TOP_RTL) $(RESET_TB) $(SYNC2_PLUSARGS) tests/cases/reset_st
 
 # It must also fail on a copy of the RTL whose vrf_sync2 second stage has
 # lost its clear, which keeps the unknown start of the request synchronizer
-# into the handshake reset.
+# into the handshake reset, and in the late-clock run the unknown acknowledge
+# into the clk_reg reset.
 RESET_SYNC2_FAULT_DIR := $(VERIFY_DIR)/faults/sync2_stage2_unreset
 
 check-reset-sync2-fault: $(TOP_RTL) $(RESET_TB) $(SYNC2_PLUSARGS) tests/cases/reset_sync2_stage2_unreset.patch
@@ -126,6 +155,23 @@ check-reset-sync2-fault: $(TOP_RTL) $(RESET_TB) $(SYNC2_PLUSARGS) tests/cases/re
 	  $(RESET_TB) $(addprefix $(RESET_SYNC2_FAULT_DIR)/,$(TOP_RTL))
 	grep "^FAIL reset: " $(RESET_SYNC2_FAULT_DIR)/reset.log
 	grep -m 1 "u_req_sync.u_probe.sync2_reset_value: q x" $(RESET_SYNC2_FAULT_DIR)/reset.log
+	! $(VERIFY_SIM) reset-sync2-fault-late-clock $(RESET_SYNC2_FAULT_DIR)/reset_late_clock.log vrf_reset_tb \
+	  --args $(SYNC2_PLUSARGS) $(RESET_TB) $(addprefix $(RESET_SYNC2_FAULT_DIR)/,$(TOP_RTL)) $(RESET_LATE_CLOCK)
+	grep -m 1 "u_ack_sync.u_probe.sync2_reset_value: q x" $(RESET_SYNC2_FAULT_DIR)/reset_late_clock.log
+
+# The late-clock run must fail on a copy of the RTL whose reg_ack register has
+# lost its clear, which passes a high acknowledge synchronizer into the reset
+# when a read is abandoned with the acknowledge up.
+RESET_PORT_FAULT_DIR := $(VERIFY_DIR)/faults/reg_ack_unreset
+
+check-reset-port-fault: $(TOP_RTL) $(RESET_TB) $(SYNC2_PLUSARGS) tests/cases/reset_reg_ack_unreset.patch
+	rm -rf $(RESET_PORT_FAULT_DIR) && mkdir -p $(RESET_PORT_FAULT_DIR)
+	cp -r rtl $(RESET_PORT_FAULT_DIR)/rtl
+	patch -d $(RESET_PORT_FAULT_DIR) -p1 < tests/cases/reset_reg_ack_unreset.patch
+	! $(VERIFY_SIM) reset-port-fault $(RESET_PORT_FAULT_DIR)/reset.log vrf_reset_tb --args $(SYNC2_PLUSARGS) \
+	  $(RESET_TB) $(addprefix $(RESET_PORT_FAULT_DIR)/,$(TOP_RTL)) $(RESET_LATE_CLOCK)
+	grep "^FAIL reset: " $(RESET_PORT_FAULT_DIR)/reset.log
+	grep -m 1 "reg_ack 1 reg_rdata 00000000 after a register port reset" $(RESET_PORT_FAULT_DIR)/reset.log
 
 # The netlist run must fail on a copy of the routed top whose core reset
 # synchronizer asserts asynchronously, as it did before the fix for review case S1.
@@ -144,7 +190,9 @@ check-reset-netlist-fault: $(VERIFY_NETLISTS) $(RESET_TB) $(RESET_NETLIST_PROBES
 
 # The netlist run must fail on a copy of the routed top whose request
 # synchronizer's second flop takes the first with no clear, and on a copy of
-# the netlist probes that has lost the acknowledge synchronizer's probe.
+# the netlist probes that has lost the acknowledge synchronizer's probe. The
+# late-clock run must also fail on that copy with a 1 in reset, which only the
+# reads abandoned with the request high can give.
 RESET_NETLIST_SYNC2_FAULT_DIR := $(VERIFY_DIR)/faults/sync2_clear_removed
 RESET_PROBE_DROPPED_DIR := $(VERIFY_DIR)/faults/sync2_probe_dropped
 
@@ -158,6 +206,10 @@ check-reset-netlist-sync2-fault: $(VERIFY_NETLISTS) $(RESET_TB) $(RESET_NETLIST_
 	  $(VERIFY_DIR)/vrf_slice.v $(VERIFY_DIR)/cell_variants.v
 	grep "^FAIL reset: " $(RESET_NETLIST_SYNC2_FAULT_DIR)/reset.log
 	grep -m 1 "u_req_sync.sync2_reset_value: q x" $(RESET_NETLIST_SYNC2_FAULT_DIR)/reset.log
+	! $(VERIFY_SIM) reset-netlist-sync2-fault-late-clock $(RESET_NETLIST_SYNC2_FAULT_DIR)/reset_late_clock.log \
+	  vrf_reset_tb --gates --args $(SYNC2_PLUSARGS) $(RESET_TB) $(RESET_NETLIST_PROBES) \
+	  $(RESET_NETLIST_SYNC2_FAULT_DIR)/vrf_top.v $(VERIFY_DIR)/vrf_slice.v $(VERIFY_DIR)/cell_variants.v $(RESET_LATE_CLOCK)
+	grep -m 1 "u_req_sync.sync2_reset_value: q 1" $(RESET_NETLIST_SYNC2_FAULT_DIR)/reset_late_clock.log
 	rm -rf $(RESET_PROBE_DROPPED_DIR) && mkdir -p $(RESET_PROBE_DROPPED_DIR)
 	python3 tests/cases/netlist_probe_dropped.py $(RESET_NETLIST_PROBES) \
 	  $(RESET_PROBE_DROPPED_DIR)/vrf_reset_netlist_probes.sv u_ack_sync
@@ -165,6 +217,23 @@ check-reset-netlist-sync2-fault: $(VERIFY_NETLISTS) $(RESET_TB) $(RESET_NETLIST_
 	  --args $(SYNC2_PLUSARGS) $(RESET_TB) $(RESET_PROBE_DROPPED_DIR)/vrf_reset_netlist_probes.sv $(VERIFY_NETLISTS)
 	grep "^FAIL reset: " $(RESET_PROBE_DROPPED_DIR)/reset.log
 	grep -m 1 "vrf_sync2 probes bound for" $(RESET_PROBE_DROPPED_DIR)/reset.log
+
+# The late-clock run must fail on a copy of the routed top whose acknowledge
+# synchronizer's second flop has lost its clear. Its first stage holds the
+# power-up value of acknowledge at P3, because clk has not yet run, and the
+# second stage passes it on into the reset.
+RESET_ACK_SYNC2_FAULT_DIR := $(VERIFY_DIR)/faults/ack_sync2_clear_removed
+
+check-reset-netlist-ack-sync2-fault: $(VERIFY_NETLISTS) $(RESET_TB) $(RESET_NETLIST_PROBES) $(SYNC2_PLUSARGS) \
+  tests/cases/sync2_clear_removed.py
+	rm -rf $(RESET_ACK_SYNC2_FAULT_DIR) && mkdir -p $(RESET_ACK_SYNC2_FAULT_DIR)
+	python3 tests/cases/sync2_clear_removed.py $(VERIFY_DIR)/vrf_top.v $(RESET_ACK_SYNC2_FAULT_DIR)/vrf_top.v \
+	  u_regport.u_ack_sync
+	! $(VERIFY_SIM) reset-netlist-ack-sync2-fault $(RESET_ACK_SYNC2_FAULT_DIR)/reset.log vrf_reset_tb --gates \
+	  --args $(SYNC2_PLUSARGS) $(RESET_TB) $(RESET_NETLIST_PROBES) $(RESET_ACK_SYNC2_FAULT_DIR)/vrf_top.v \
+	  $(VERIFY_DIR)/vrf_slice.v $(VERIFY_DIR)/cell_variants.v $(RESET_LATE_CLOCK)
+	grep "^FAIL reset: " $(RESET_ACK_SYNC2_FAULT_DIR)/reset.log
+	grep -m 1 "u_ack_sync.sync2_reset_value: q x" $(RESET_ACK_SYNC2_FAULT_DIR)/reset.log
 
 # Every run of the testbench, in four states on the RTL of the top, beside
 # the sign-off bench's two-state runs: a register that starts unknown and

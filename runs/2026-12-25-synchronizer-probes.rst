@@ -36,6 +36,7 @@ Each has only ``QN``, so the probe reads its inverse.
 
 The count of instances comes from ``tests/reset/count_instances.py``, which elaborates the top with Yosys's SystemVerilog reader (``read_slang --keep-hierarchy``), keeps one module for each instance and writes ``+sync2_instances=2`` into ``build/verify/sync2.plusargs``.
 The simulator and synthesis both flatten the design and list no instances, which is why Yosys is used for this step.
+Synthesis was later found to count them with the hierarchy kept, and the count now goes through it (run record Reset probe misses).
 The testbench fails when the plusarg is missing or when the count differs.
 
 Results
@@ -103,6 +104,8 @@ Two faults of this kind pass both runs, and they are listed here as misses.
 
 * The acknowledge synchronizer's second flop without its clear (netlist copy from ``sync2_clear_removed.py`` with ``u_regport.u_ack_sync``) passes with the figures above. Its first stage samples ``acknowledge`` at P2, and ``acknowledge`` is cleared at C3, which is at most three ``clk`` periods after the pin falls and so always before P2 at the specified clock ratio. The second stage therefore takes a 0 at P3 with or without its clear.
 * A ``vrf_sync2`` whose first stage has lost its clear (RTL copy) passes. The first stage's clear only matters at the last edge in reset, and the specification keeps ``reg_req`` low while ``rst_reg_n`` is low, so ``d`` is 0 there for both synchronizers. The testbench's reset pulses follow that rule and cannot reach the fault.
+
+The argument for the first of these holds only while ``clk`` runs. At power-up ``clk`` may start after P2, and a later run with such a start catches the fault (run record Reset probe misses), where the second is still a miss.
 
 Power-up ordering
 -----------------

@@ -199,15 +199,28 @@ module vrf_reset_tb;
   bind vrf_sync2 vrf_sync2_probe u_probe (.clk, .reset_n(vrf_reset_tb.rst_reg_n), .scan_mode(vrf_reset_tb.scan_mode),
                                          .d, .q);
 
-  // 1.2 GHz core clock, 100 MHz register clock on its own phase
-  always begin
-    #0.416 clk = 1'b1;
-    #0.417 clk = 1'b0;
+  // plusargs in ps, read where each is used
+  function automatic int plusarg_ps(input string name, input int default_value);
+    int value;
+    if (!$value$plusargs({name, "=%d"}, value))
+      value = default_value;
+    return value;
+  endfunction
+
+  // 1.2 GHz core clock, which may start late, and the register clock on its own phase
+  initial begin
+    #(plusarg_ps("core_clock_delay", 0) / 1000.0);
+    forever begin
+      #0.416 clk = 1'b1;
+      #0.417 clk = 1'b0;
+    end
   end
 
   initial begin
+    realtime half_period;
+    half_period = plusarg_ps("reg_period", 10000) / 2000.0;
     #3.1;
-    forever #5 clk_reg = ~clk_reg;
+    forever #half_period clk_reg = ~clk_reg;
   end
 
   int failures = 0;
@@ -225,6 +238,12 @@ module vrf_reset_tb;
   bit port_checked = 0;
   int stores_seen = 0;
   bit [255:0] store_expected;
+  bit port_cleared = 0;
+  int cleared_samples = 0;
+  bit core_clock_started = 0;
+  int reg_edges_before_clk = 0;
+  int abandoned = 0;
+  int abandoned_phases[4] = '{default: 0};
 
   task automatic fail(input string message);
     if (failures < 10)
@@ -256,7 +275,32 @@ module vrf_reset_tb;
       if ($isunknown({reg_ack, reg_rdata}))
         fail($sformatf("reg_ack %b reg_rdata %h", reg_ack, reg_rdata));
     end
+    if (port_cleared) begin
+      cleared_samples++;
+      if (reg_ack !== 1'b0 || reg_rdata !== '0)
+        fail($sformatf("reg_ack %b reg_rdata %h after a register port reset, before a new request", reg_ack,
+                       reg_rdata));
+    end
   end
+
+  // reg_ack and reg_rdata read 0 from the third clk_reg edge after the fall
+  // of rst_reg_n until the master raises reg_req again
+  always @(negedge rst_reg_n) begin
+    port_cleared = 0;
+    repeat (3) @(posedge clk_reg);
+    port_cleared = reg_req === 1'b0;
+  end
+
+  always @(posedge reg_req)
+    port_cleared = 0;
+
+  // clk_reg edges before the first clk edge
+  always @(posedge clk)
+    core_clock_started = 1;
+
+  always @(posedge clk_reg)
+    if (!core_clock_started)
+      reg_edges_before_clk++;
 
   task automatic transfer(input bit write, input bit [7:0] address, input bit [31:0] data,
                           output bit [31:0] read_data);
@@ -297,6 +341,39 @@ module vrf_reset_tb;
   task automatic write_register(input bit [7:0] address, input bit [31:0] data);
     bit [31:0] ignored;
     transfer(1'b1, address, data, ignored);
+  endtask
+
+  // A read of INJ_WB, which holds 0, abandoned by rst_reg_n the given number
+  // of clk edges after reg_req rises. The master follows the handshake until
+  // the reset falls, lowers reg_req with it, and reads ID as soon as the
+  // reset ends, so a leftover acknowledge would return the wrong data.
+  task automatic abandoned_transfer(input int cycles, input int reg_period, input bit core_too);
+    fork
+      begin
+        bit [31:0] ignored;
+        transfer(1'b0, 8'h01, '0, ignored);
+        forever @(posedge clk_reg);
+      end
+      begin
+        @(posedge reg_req);
+        repeat (cycles) @(posedge clk);
+        #($urandom_range(832, 1) / 1000.0);
+      end
+    join_any
+    disable fork;
+    abandoned++;
+    abandoned_phases[{reg_req, reg_ack}]++;
+    reg_req = 1'b0;
+    reg_addr = '0;
+    rst_reg_n = 1'b0;
+    if (core_too)
+      rst_n = 1'b0;
+    fork
+      if (core_too)
+        #(($urandom_range(832, 0) + 1666) / 1000.0) rst_n = 1'b1;
+      #(($urandom_range(reg_period - 1, 0) + 2 * reg_period) / 1000.0) rst_reg_n = 1'b1;
+    join
+    check_read(8'h00, 32'hffff_ff00, 32'h5652_0100);
   endtask
 
   // one operation word for one core cycle
@@ -340,6 +417,13 @@ module vrf_reset_tb;
   initial begin
     bit [255:0] data;
     bit [255:0] index;
+    int core_clock_delay;
+    int reg_period;
+    int transfers;
+
+    core_clock_delay = plusarg_ps("core_clock_delay", 0);
+    reg_period = plusarg_ps("reg_period", 10000);
+    transfers = plusarg_ps("abandoned_transfers", 0);
 
     // Both resets fall 100 ps after time 0, before the first edge of either
     // clock. rst_n is low for two clk periods, from before E1 to between E2
@@ -347,13 +431,15 @@ module vrf_reset_tb;
     // inputs stay unknown until then, because idle inputs would clear every
     // pipeline valid bit by E4 and hide a flop that has lost its reset.
     // rst_reg_n is low for two clk_reg periods, and reg_ack and reg_rdata
-    // are defined from the third clk_reg edge after it falls.
+    // are defined from the third clk_reg edge after it falls. A late core
+    // clock moves both releases, because each reset must stay low for its
+    // minimum length after clk starts.
     #0.1;
     rst_n = 1'b0;
     rst_reg_n = 1'b0;
     fork
-      #1.666 rst_n = 1'b1;
-      #20 rst_reg_n = 1'b1;
+      #((core_clock_delay + 1666) / 1000.0) rst_n = 1'b1;
+      #((core_clock_delay + 2 * reg_period) / 1000.0) rst_reg_n = 1'b1;
       begin
         repeat (3) @(posedge clk_reg);
         port_checked = 1;
@@ -370,6 +456,7 @@ module vrf_reset_tb;
         ld_data = '0;
       end
     join
+    $display("clk starts after %0d clk_reg edges, clk_reg period %0d ps", reg_edges_before_clk, reg_period);
 
     repeat (IDLE_CYCLES) @(posedge clk);
 
@@ -416,13 +503,26 @@ module vrf_reset_tb;
         end
         if (pulse % 3 != 0) begin
           @(posedge clk_reg);
-          #($urandom_range(9999, 1) / 1000.0);
+          #($urandom_range(reg_period - 1, 1) / 1000.0);
           rst_reg_n = 1'b0;
-          #(($urandom_range(9999, 0) + 20000) / 1000.0);
+          #(($urandom_range(reg_period - 1, 0) + 2 * reg_period) / 1000.0);
           rst_reg_n = 1'b1;
         end
       join
-      repeat (40) @(posedge clk);
+      repeat (40 * reg_period / 10000) @(posedge clk);
+    end
+
+    // rst_reg_n falls in the middle of a read, one clk cycle later each time
+    // and at a random point of that cycle, so that it meets every step of
+    // the handshake. Every third time rst_n falls with it.
+    for (int transfer_index = 0; transfer_index < transfers; transfer_index++)
+      abandoned_transfer(transfer_index * reg_period / 10000, reg_period, transfer_index % 3 == 2);
+    if (transfers > 0) begin
+      $display("%0d transfers abandoned: %0d with reg_req high and reg_ack low, %0d with both high, %0d with reg_req low and reg_ack high, %0d with both low",
+               abandoned, abandoned_phases[2], abandoned_phases[3], abandoned_phases[1], abandoned_phases[0]);
+      if (abandoned != transfers || abandoned_phases[1] == 0 || abandoned_phases[2] == 0 || abandoned_phases[3] == 0)
+        fail($sformatf("%0d of %0d transfers abandoned, and not at every step of the handshake", abandoned,
+                       transfers));
     end
     check_read(8'h00, 32'hffff_ff00, 32'h5652_0100);
     issue(store_word(7'd7, 8'h5b), 1'b0, '0);
@@ -448,8 +548,8 @@ module vrf_reset_tb;
                port_samples);
       $fatal(1);
     end
-    $display("PASS reset: control outputs known at %0d core and %0d register port edges, %0d synchronizer output changes and %0d samples checked, %0d vrf_sync2 output changes and %0d samples checked",
-             core_samples, port_samples, sync_changes, sync_samples, sync2_changes, sync2_samples);
+    $display("PASS reset: control outputs known at %0d core and %0d register port edges, %0d synchronizer output changes and %0d samples checked, %0d vrf_sync2 output changes and %0d samples checked, %0d register port edges cleared after a reset",
+             core_samples, port_samples, sync_changes, sync_samples, sync2_changes, sync2_samples, cleared_samples);
     $finish;
   end
 

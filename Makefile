@@ -1,5 +1,10 @@
 include tools/flow.mk
 
+# The layouts are built to the constraints of speed grade 1300 and signed
+# off at both grades.
+GRADE ?= 1300
+export GRADE
+
 SLICE_RTL := rtl/vrf_pkg.sv rtl/vrf_residue_pkg.sv rtl/vrf_clock_gate.sv rtl/vrf_regfile.sv \
   rtl/vrf_load_residue.sv rtl/vrf_shift_unit.sv rtl/vrf_wb_check.sv rtl/vrf_store_check.sv \
   rtl/vrf_amount_check.sv rtl/vrf_slice.sv

@@ -1,7 +1,14 @@
 source /opt/signoff/sdc.tcl
 
-# core clock
-create_clock -name clk -period 833.3 [get_ports clk]
+# core clock of the speed grade, which the environment names
+# The port budgets below stand for the top's wires and stay the same at
+# both grades.
+switch -- $::env(GRADE) {
+  1200 { set core_period 833.3 }
+  1300 { set core_period 769.2 }
+  default { error "no speed grade $::env(GRADE)" }
+}
+create_clock -name clk -period $core_period [get_ports clk]
 set_clock_uncertainty -setup 25 [get_clocks clk]
 set_clock_uncertainty -hold 8 [get_clocks clk]
 

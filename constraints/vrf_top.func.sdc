@@ -1,7 +1,15 @@
 source /opt/signoff/sdc.tcl
 
+# speed grade, which the environment names: core period, then the
+# operation, load, store and retry budgets
+switch -- $::env(GRADE) {
+  1200 { lassign {833.3 333 417 375 458} core_period op_budget load_budget store_budget retry_budget }
+  1300 { lassign {769.2 307.7 384.6 346.2 423.1} core_period op_budget load_budget store_budget retry_budget }
+  default { error "no speed grade $::env(GRADE)" }
+}
+
 # clocks
-create_clock -name clk -period 833.3 [get_ports clk]
+create_clock -name clk -period $core_period [get_ports clk]
 create_clock -name clk_reg -period 10000 [get_ports clk_reg]
 set_clock_uncertainty -setup 25 [get_clocks {clk clk_reg}]
 set_clock_uncertainty -hold 8 [get_clocks {clk clk_reg}]
@@ -30,15 +38,15 @@ set core_edge [at_mean_arrival clk]
 set port_edge [at_mean_arrival clk_reg]
 
 # operations and loads, west edge
-set_input_delay {*}$core_edge -max 333 [get_ports op_bus*]
+set_input_delay {*}$core_edge -max $op_budget [get_ports op_bus*]
 set_input_delay {*}$core_edge -min 0 [get_ports op_bus*]
-set_input_delay {*}$core_edge -max 417 [get_ports ld_*]
+set_input_delay {*}$core_edge -max $load_budget [get_ports ld_*]
 set_input_delay {*}$core_edge -min 0 [get_ports ld_*]
 
 # stores and retries, east edge
-set_output_delay {*}$core_edge -max 375 [get_ports st_*]
+set_output_delay {*}$core_edge -max $store_budget [get_ports st_*]
 set_output_delay {*}$core_edge -min 0 [get_ports st_*]
-set_output_delay {*}$core_edge -max 458 [get_ports retry_*]
+set_output_delay {*}$core_edge -max $retry_budget [get_ports retry_*]
 set_output_delay {*}$core_edge -min 0 [get_ports retry_*]
 
 # register port, south edge
@@ -67,16 +75,17 @@ set_output_delay {*}$core_edge -min 0 [get_ports scan_out*]
 # synchronizer (request, acknowledge) or is a word held stable while the
 # synchronized handshake qualifies it, so each is bounded to one core clock
 # period instead of being cut, and has no hold check.
-set_max_delay -ignore_clock_latency 833.3 -from [get_clocks clk_reg] -to [get_clocks clk]
-set_max_delay -ignore_clock_latency 833.3 -from [get_clocks clk] -to [get_clocks clk_reg]
+set_max_delay -ignore_clock_latency $core_period -from [get_clocks clk_reg] -to [get_clocks clk]
+set_max_delay -ignore_clock_latency $core_period -from [get_clocks clk] -to [get_clocks clk_reg]
 set_false_path -hold -from [get_clocks clk_reg] -to [get_clocks clk]
 set_false_path -hold -from [get_clocks clk] -to [get_clocks clk_reg]
 
 # reset pins
 # rst_n and rst_reg_n are asynchronous to both clocks and enter two-flop
 # synchronizers, which take assertion and release alike, so they are bounded
-# to one core clock period with no hold check.
-set_input_delay {*}$core_edge 0 [get_ports rst_n]
-set_input_delay {*}$port_edge 0 [get_ports rst_reg_n]
-set_max_delay -ignore_clock_latency 833.3 -from [get_ports {rst_n rst_reg_n}]
+# to one core clock period with no hold check. No clock edge launches them,
+# so the bound counts from the pin and not from a register's clock arrival.
+set_input_delay -clock clk 0 [get_ports rst_n]
+set_input_delay -clock clk_reg 0 [get_ports rst_reg_n]
+set_max_delay -ignore_clock_latency $core_period -from [get_ports {rst_n rst_reg_n}]
 set_false_path -hold -from [get_ports {rst_n rst_reg_n}]

@@ -62,7 +62,7 @@ TOP_ENV = DESIGN=vrf_top FLOW_DIR=flow/top OUT_DIR=$(TOP_DIR) \
 
 TOP_SETUP := flow/top/setup.tcl
 
-.PHONY: floorplan-top place-top picture-top picture-route-top ir-top check-floorplan-top check-floorplan-fault-top cts-top hold-sources-top repair-top grt-top route-top antenna-top fill-top flat-top gds-top-alone gds-top
+.PHONY: floorplan-top place-top picture-top picture-route-top ir-top check-floorplan-top check-floorplan-fault-top cts-top hold-sources-top repair-top grt-top route-top antenna-top fill-top flat-top flat-classes gds-top-alone gds-top
 
 # floorplan, power grid, pins and scan flops
 $(TOP_DIR)/2_1_floorplan.stamp: $(TOP_NETLIST) FORCE
@@ -306,17 +306,39 @@ $(TOP_FLAT)/vrf_top.spef: $(TOP_DIR)/5_3_fill.odb flow/top/flat_parasitics.tcl
 	  $(PNR) $(PNR_FLAGS) flow/top/flat_parasitics.tcl > $(TOP_FLAT)/top_parasitics.log 2>&1 \
 	  || { rm -f $@; tail -20 $(TOP_FLAT)/top_parasitics.log; exit 1; }
 
-flat-top: $(TOP_FLAT)/vrf_slice.spef $(TOP_FLAT)/vrf_top.spef flow/top/flat.tcl
-	for run in "func $(TOP_SDC) ss" "func $(TOP_SDC) ff" "shift $(TOP_SHIFT_SDC) ss" "shift $(TOP_SHIFT_SDC) ff"; do \
-	  set -- $$run; \
-	  if [ $$3 = ss ]; then libs="$(SS_LIBS)"; else libs="$(FF_LIBS)"; fi; \
-	  env LIBS="$$libs" TECH_LEF="$(TECH_LEF)" CELL_LEFS="$(CELL_LEFS)" SLICE_NETLIST=$(TOP_FLAT)/vrf_slice.v \
+# Flat timing is run at both speed grades, one session for each grade, mode
+# and corner.
+FLAT_GRADES := 1300 1200
+FLAT_RUNS := func.ss func.ff shift.ss shift.ff
+
+define flat_sessions
+	for grade in $(FLAT_GRADES); do for run in $(FLAT_RUNS); do \
+	  mode=$${run%.*}; corner=$${run#*.}; \
+	  if [ $$mode = func ]; then sdc=$(TOP_SDC); else sdc=$(TOP_SHIFT_SDC); fi; \
+	  if [ $$corner = ss ]; then libs="$(SS_LIBS)"; else libs="$(FF_LIBS)"; fi; \
+	  mkdir -p $(2)/$$grade; \
+	  env GRADE=$$grade LIBS="$$libs" TECH_LEF="$(TECH_LEF)" CELL_LEFS="$(CELL_LEFS)" SLICE_NETLIST=$(TOP_FLAT)/vrf_slice.v \
 	    TOP_NETLIST=$(TOP_FLAT)/vrf_top.v TOP_SPEF=$(TOP_FLAT)/vrf_top.spef SLICE_SPEF=$(TOP_FLAT)/vrf_slice.spef \
-	    SDC=$$2 OUT_DIR=$(TOP_FLAT) MODE=$$1 CORNER=$$3 \
-	    $(PNR) $(PNR_FLAGS) flow/top/flat.tcl > $(TOP_FLAT)/flat.$$1.$$3.log 2>&1 \
-	    || { tail -20 $(TOP_FLAT)/flat.$$1.$$3.log; exit 1; }; \
+	    SDC=$$sdc OUT_DIR=$(2)/$$grade MODE=$$mode CORNER=$$corner \
+	    $(PNR) $(PNR_FLAGS) $(1) > $(2)/$$grade/$$(basename $(1) .tcl).$$run.log 2>&1 \
+	    || { tail -20 $(2)/$$grade/$$(basename $(1) .tcl).$$run.log; exit 1; }; \
+	done; done
+endef
+
+flat-top: $(TOP_FLAT)/vrf_slice.spef $(TOP_FLAT)/vrf_top.spef flow/top/flat.tcl flow/top/flat_load.tcl
+	$(call flat_sessions,flow/top/flat.tcl,$(TOP_FLAT))
+	@for file in $(TOP_FLAT)/*/flat.*.summary; do echo "$$file"; cat $$file; done
+
+# worst path of each class in flat timing, with its clocks and wires
+FLAT_CLASSES := $(TOP_FLAT)/classes
+
+flat-classes: $(TOP_FLAT)/vrf_slice.spef $(TOP_FLAT)/vrf_top.spef flow/top/flat_classes.tcl flow/top/flat_load.tcl \
+  flow/top/flat_classes.py
+	$(call flat_sessions,flow/top/flat_classes.tcl,$(FLAT_CLASSES))
+	for grade in $(FLAT_GRADES); do \
+	  $(PYTHON_EXE) flow/top/flat_classes.py $(FLAT_CLASSES)/$$grade > $(FLAT_CLASSES)/$$grade/classes.txt || exit 1; \
 	done
-	@for file in $(TOP_FLAT)/flat.*.summary; do echo "$$file"; cat $$file; done
+	cat $(FLAT_CLASSES)/*/classes.txt
 
 # layout stream of the top alone, with the slices as their abstracts, and
 # the final stream with the slices' own layouts merged in

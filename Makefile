@@ -55,6 +55,7 @@ signoff:
 -include flow/views.mk
 -include flow/views_route.mk
 -include flow/images.mk
+-include flow/study.mk
 
 # small layout pictures for the documents, made from the flow's pictures
 doc-images: picture-slice picture-top route-images drop-maps

@@ -247,7 +247,10 @@ cts-slice: $(SLICE_DIR)/4_1_cts.odb
 
 # timing repair after the tree: setup and hold in functional mode, then hold
 # in shift mode, with the slow and fast corners loaded together
-SLICE_SETUP_MARGIN := 10
+# The setup margin covers what flat timing loses inside the slice: at
+# 769.2 ps release 1.1's slice met its own sign-off by 1.6 ps and missed by
+# 7.1 ps in the flat top (record Release 1.1 at 769.2 ps).
+SLICE_SETUP_MARGIN := 20
 SLICE_HOLD_MARGIN := 15
 SLICE_SLEW_MARGIN := 10
 SLICE_CAP_MARGIN := 10

@@ -68,7 +68,7 @@ SLICE_ENV = DESIGN=vrf_slice FLOW_DIR=flow/slice OUT_DIR=$(SLICE_DIR) \
 STAMP := flow/stamp.sh
 SLICE_SETUP := flow/slice/setup.tcl
 
-.PHONY: synth-slice floorplan-slice place-slice equiv-slice equiv-regfile equiv-regfile-fault early-slice picture-slice lint-slice check-faults-slice views-slice cts-slice repair-slice grt-slice route-slice antenna-slice fill-slice gds-slice check-stream-fault-slice
+.PHONY: synth-slice floorplan-slice place-slice equiv-slice equiv-regfile equiv-regfile-fault equiv-regfile-tree equiv-regfile-tree-fault read-paths-slice early-slice picture-slice lint-slice check-faults-slice views-slice cts-slice repair-slice grt-slice route-slice antenna-slice fill-slice gds-slice check-stream-fault-slice
 
 lint-slice:
 	verilator --lint-only -Wall -Wno-UNUSEDPARAM --top-module vrf_slice $(SLICE_RTL)
@@ -400,3 +400,41 @@ equiv-regfile-fault: $(REGFILE_RELEASE_1_0) tests/cases/regfile_select_both_hits
 	  $(REGFILE_FAULT_DIR)/synth/stages "$(SS_LIBS)" "$(subst rtl/vrf_regfile.sv,$(REGFILE_RELEASE_1_0),$(SLICE_RTL))" \
 	  clk "TAPCELL_ASAP7_75t_R" > $(REGFILE_FAULT_DIR)/equiv.log 2>&1
 	grep "$(MSG_NOT_EQUAL)" $(REGFILE_FAULT_DIR)/equiv.log
+
+# The read ports' tree is proved equal at the slice's ports to release 1.1's
+# flat selects, with the clock gates kept in both designs.
+REGFILE_RELEASE_1_1 := tests/cases/vrf_regfile.release_1_1.sv
+REGFILE_TREE_FAULT_DIR := $(SLICE_DIR)/faults_regfile_tree
+
+equiv-regfile-tree: $(SLICE_NETLIST) $(REGFILE_RELEASE_1_1)
+	$(EQUIVALENCE) vrf_slice $(SLICE_DIR)/equiv_regfile_tree $(SLICE_NETLIST) $(SLICE_SYNTH_DIR)/stages \
+	  "$(SS_LIBS)" "$(subst rtl/vrf_regfile.sv,$(REGFILE_RELEASE_1_1),$(SLICE_RTL))" clk "TAPCELL_ASAP7_75t_R"
+
+# The proof must fail on a netlist whose last group also answers every
+# address past the end, so that reads at or above ENTRIES return entries
+# 76 to 79 instead of 0.
+equiv-regfile-tree-fault: $(REGFILE_RELEASE_1_1) tests/cases/regfile_read_past_end.patch
+	rm -rf $(REGFILE_TREE_FAULT_DIR) && mkdir -p $(REGFILE_TREE_FAULT_DIR)/synth
+	cp -r rtl flow $(REGFILE_TREE_FAULT_DIR)/
+	patch -d $(REGFILE_TREE_FAULT_DIR) -p1 < tests/cases/regfile_read_past_end.patch
+	env SYNTH_LIBS="$(SS_LIBS)" SYNTH_LEFS="$(TECH_LEF) $(CELL_LEFS)" SYNTH_DONT_USE="$(SYNTH_DONT_USE)" \
+	  SYNTH_BLACKBOXES="" SYNTH_RTL="$(addprefix $(REGFILE_TREE_FAULT_DIR)/,$(SLICE_SYNTH_RTL))" SYNTH_SDC=$(SLICE_SDC) \
+	  $(SYNTH) $(SYNTH_SCRIPT) vrf_slice $(REGFILE_TREE_FAULT_DIR)/synth > $(REGFILE_TREE_FAULT_DIR)/synth.log 2>&1 \
+	  || { tail -20 $(REGFILE_TREE_FAULT_DIR)/synth.log; exit 1; }
+	! $(EQUIVALENCE) vrf_slice $(REGFILE_TREE_FAULT_DIR)/equiv $(REGFILE_TREE_FAULT_DIR)/synth/vrf_slice.v \
+	  $(REGFILE_TREE_FAULT_DIR)/synth/stages "$(SS_LIBS)" "$(subst rtl/vrf_regfile.sv,$(REGFILE_RELEASE_1_1),$(SLICE_RTL))" \
+	  clk "TAPCELL_ASAP7_75t_R" > $(REGFILE_TREE_FAULT_DIR)/equiv.log 2>&1
+	grep "$(MSG_NOT_EQUAL)" $(REGFILE_TREE_FAULT_DIR)/equiv.log
+
+# Arrival at every capture pin of the three read ports, from their address
+# flops, on a placed slice. READ_PATHS_DB may name another layout, such as an
+# earlier release's, to compare against.
+READ_PATHS_DB = $(SLICE_DIR)/3_place.odb
+READ_PATHS_OUT = $(SLICE_DIR)/read_paths
+
+read-paths-slice: $(SLICE_DIR)/3_place.odb
+	rm -rf $(READ_PATHS_OUT) && mkdir -p $(READ_PATHS_OUT)
+	env $(SLICE_ENV) IN_DB=$(READ_PATHS_DB) OUT_DIR=$(READ_PATHS_OUT) \
+	  $(PNR) $(PNR_FLAGS) flow/slice/read_paths.tcl > $(READ_PATHS_OUT)/read_paths.log 2>&1 \
+	  || { tail -20 $(READ_PATHS_OUT)/read_paths.log; exit 1; }
+	cat $(READ_PATHS_OUT)/read_paths.summary

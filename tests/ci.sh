@@ -16,7 +16,7 @@ slice_jobs=4
 flow_threads=2
 bench_threads=1
 
-steps=(function-top function-slice place-slice flow-faults-slice equiv-slice equiv-regfile floorplan-slice
+steps=(function-top function-slice place-slice flow-faults-slice equiv-slice equiv-regfile equiv-regfile-tree floorplan-slice
   floorplan-fault-slice early-slice bench-four-state synth-top early-top)
 
 # a step's verdict and tail are printed under a lock, so lanes never interleave
@@ -55,7 +55,7 @@ function_lane() {
 }
 
 slice_lane() {
-  local after=(flow-faults-slice equiv-slice equiv-regfile floorplan-slice floorplan-fault-slice early-slice)
+  local after=(flow-faults-slice equiv-slice equiv-regfile equiv-regfile-tree floorplan-slice floorplan-fault-slice early-slice)
   if ! step place-slice make THREADS=$flow_threads place-slice; then
     for name in "${after[@]}"; do
       skip "$name" place-slice
@@ -66,6 +66,7 @@ slice_lane() {
   step flow-faults-slice make THREADS=$flow_threads check-faults-slice
   step equiv-slice make THREADS=$flow_threads equiv-slice
   step equiv-regfile make THREADS=$flow_threads equiv-regfile equiv-regfile-fault
+  step equiv-regfile-tree make THREADS=$flow_threads equiv-regfile-tree equiv-regfile-tree-fault
   step floorplan-slice make THREADS=$flow_threads check-floorplan-slice
   step floorplan-fault-slice make THREADS=$flow_threads check-floorplan-fault-slice
   step early-slice signoff run signoff/vrf_slice.toml --early build/vrf_slice/3_place.def \

@@ -3,9 +3,10 @@ POWER_THREADS := 4
 POWER_FLAGS := -no_init -no_splash -exit -threads $(POWER_THREADS)
 
 # sign-off runs that give the layout, activity and drop of each level, of
-# which the newest finished one is taken
-SLICE_SIGNOFF_RUNS ?= build/signoff/vrf_slice build/vrf_slice/signoff_layout
-TOP_SIGNOFF_RUNS ?= build/vrf_top/so_ir build/signoff/vrf_top
+# which the newest finished one is taken; the drop is judged at 1.3 GHz, so
+# they are the runs of grade 1300
+SLICE_SIGNOFF_RUNS ?= build/signoff/vrf_slice_1300 build/vrf_slice/signoff_layout
+TOP_SIGNOFF_RUNS ?= build/vrf_top/so_ir build/signoff/vrf_top_1300
 TOP_PICK ?= --with-blocks
 
 # slice views and bump list of the layouts that those runs signed off
@@ -206,8 +207,8 @@ check-final-layout:
 # along the traced nets. The slice's groups are checked against its
 # register file's entry gates, the top's count its slices at the slice run's
 # own total.
-SLICE_SIGNOFF ?= build/signoff/vrf_slice
-TOP_SIGNOFF ?= build/signoff/vrf_top
+SLICE_SIGNOFF ?= build/signoff/vrf_slice_1300
+TOP_SIGNOFF ?= build/signoff/vrf_top_1300
 BREAKDOWN_DIR := $(POWER_DIR)/breakdown
 BREAKDOWN_THREADS ?= 1
 BREAKDOWN_FLAGS := -no_init -no_splash -exit -threads $(BREAKDOWN_THREADS)

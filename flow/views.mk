@@ -60,15 +60,23 @@ $(VIEWS_TOP)/vrf_top.gds: $(call views_need,$(VIEWS_TOP_GDS))
 	mkdir -p $(VIEWS_TOP)
 	cp $(VIEWS_TOP_GDS) $@
 
+# Each speed grade gets its own copy of every SDC, named for the grade, with
+# the grade written in where the constraints read it from the environment.
+VIEWS_GRADES := 1200 1300
+define views_grade_sdcs
+	rm -rf $(1)/sdc && mkdir -p $(1)/sdc
+	for grade in $(VIEWS_GRADES); do for sdc in $(2); do \
+	  sed 's/\$$::env(GRADE)/'$$grade'/g' $$sdc > $(1)/sdc/$$(basename $$sdc .sdc).grade$$grade.sdc || exit 1; \
+	done; done
+	! grep -l 'env(GRADE)' $(1)/sdc/*.sdc
+	ls $(1)/sdc > $(1)/sdc.list
+endef
+
 $(VIEWS_SLICE)/sdc.list: $(VIEWS_SLICE_SDCS) signoff/vrf_slice.toml
-	rm -rf $(VIEWS_SLICE)/sdc && mkdir -p $(VIEWS_SLICE)/sdc
-	cp $(VIEWS_SLICE_SDCS) $(VIEWS_SLICE)/sdc/
-	ls $(VIEWS_SLICE)/sdc > $@
+	$(call views_grade_sdcs,$(VIEWS_SLICE),$(VIEWS_SLICE_SDCS))
 
 $(VIEWS_TOP)/sdc.list: $(VIEWS_TOP_SDCS) signoff/vrf_top.toml
-	rm -rf $(VIEWS_TOP)/sdc && mkdir -p $(VIEWS_TOP)/sdc
-	cp $(VIEWS_TOP_SDCS) $(VIEWS_TOP)/sdc/
-	ls $(VIEWS_TOP)/sdc > $@
+	$(call views_grade_sdcs,$(VIEWS_TOP),$(VIEWS_TOP_SDCS))
 
 $(VIEWS_SLICE)/vrf_slice.%.model.sdc: constraints/vrf_slice.%.sdc
 	mkdir -p $(VIEWS_SLICE)

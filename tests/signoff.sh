@@ -63,32 +63,54 @@ finish() {
   done
 }
 
-# The slice's sign-off runs beside the top's layout, and the project's own
-# checks that need no sign-off result beside the top's sign-off. Each level's
-# hand-off views are built before its sign-off, whose rebuilt check reads
-# them. Only one whole sign-off run is ever active, because the top's needs
-# most of the memory. The drop solves read the sign-off runs, so they come
-# last, with the two cases of each level side by side.
-step build-slice make THREADS=8 gds-slice views-slice views-slice-handoff
-launch signoff-slice signoff run signoff/vrf_slice.toml --release -j 6
-step build-top make THREADS=8 gds-top views-top-handoff
-finish signoff-slice
+# Speed grades to sign off. The layouts are built once, to the constraints
+# of grade 1300, and each grade is signed off on them. SIGNOFF_GRADES=1200
+# (or 1300) makes a run of one grade, which rebuilds the same layouts.
+grades=${SIGNOFF_GRADES:-1300 1200}
+config() {
+  if [ "$2" = 1200 ]; then echo "signoff/$1.toml"; else echo "signoff/$1_$2.toml"; fi
+}
 
-launch signoff-top signoff run signoff/vrf_top.toml --release -j 8
-step floorplan-final make THREADS=2 check-final-layout
-step flat-timing make THREADS=4 flat-top
-step views make THREADS=4 views check-views check-views-fault views-compare views-compare-fault
-step handoff make THREADS=2 check-bump-assignment check-bump-assignment-faults
-step scan-and-reset make THREADS=4 verify
-finish signoff-top
+# The slices' sign-off runs go beside the top's layout, and the project's own
+# checks that need no sign-off result beside the first top sign-off. Each
+# level's hand-off views are built before its sign-off, whose rebuilt check
+# reads them. Only one top sign-off is ever active, because it needs most of
+# the memory. The drop solves read the sign-off runs of grade 1300, so they
+# come last, with the two cases of each level side by side.
+step build-slice make THREADS=8 gds-slice views-slice views-slice-handoff
+for grade in $grades; do
+  launch "signoff-slice-$grade" signoff run "$(config vrf_slice "$grade")" --release -j 4
+done
+step build-top make THREADS=6 gds-top views-top-handoff
+for grade in $grades; do
+  finish "signoff-slice-$grade"
+done
+
+first=1
+for grade in $grades; do
+  launch "signoff-top-$grade" signoff run "$(config vrf_top "$grade")" --release -j 8
+  if [ $first = 1 ]; then
+    step floorplan-final make THREADS=2 check-final-layout
+    step flat-timing make THREADS=4 flat-top
+    step views make THREADS=4 views check-views check-views-fault views-compare views-compare-fault
+    step handoff make THREADS=2 check-bump-assignment check-bump-assignment-faults
+    step scan-and-reset make THREADS=4 verify
+    first=0
+  fi
+  finish "signoff-top-$grade"
+done
 
 # The power breakdown reads both sign-off runs on one thread each, and runs
 # beside the drop solves.
-launch power-breakdown make -j 2 power-breakdown write-path-timing
-step power-gates-open make -j 2 THREADS=4 power-gates-open
-step power-faults make THREADS=4 check-power-faults
-finish power-breakdown
-step power-breakdown-faults make check-power-breakdown-faults
+if [[ " $grades " == *" 1300 "* ]]; then
+  launch power-breakdown make -j 2 power-breakdown write-path-timing
+  step power-gates-open make -j 2 THREADS=4 power-gates-open
+  step power-faults make THREADS=4 check-power-faults
+  finish power-breakdown
+  step power-breakdown-faults make check-power-breakdown-faults
+else
+  echo "not run: the drop at 1.3 GHz and the power breakdown, which read the sign-off runs of grade 1300"
+fi
 
 for name in "${failures[@]}"; do
   echo "failed: $name"

@@ -68,7 +68,7 @@ SLICE_ENV = DESIGN=vrf_slice FLOW_DIR=flow/slice OUT_DIR=$(SLICE_DIR) \
 STAMP := flow/stamp.sh
 SLICE_SETUP := flow/slice/setup.tcl
 
-.PHONY: synth-slice floorplan-slice place-slice equiv-slice equiv-regfile equiv-regfile-fault equiv-regfile-tree equiv-regfile-tree-fault read-paths-slice early-slice picture-slice lint-slice check-faults-slice views-slice cts-slice repair-slice grt-slice route-slice antenna-slice fill-slice gds-slice check-stream-fault-slice
+.PHONY: synth-slice floorplan-slice place-slice equiv-slice equiv-regfile equiv-regfile-fault equiv-regfile-tree equiv-regfile-tree-fault read-paths-slice early-slice picture-slice lint-slice check-faults-slice views-slice cts-slice slice-tree-cores slice-tree-cores-fault repair-slice grt-slice route-slice antenna-slice fill-slice gds-slice check-stream-fault-slice
 
 lint-slice:
 	verilator --lint-only -Wall -Wno-UNUSEDPARAM --top-module vrf_slice $(SLICE_RTL)
@@ -244,6 +244,58 @@ $(SLICE_DIR)/4_1_cts.odb: $(SLICE_DIR)/4_1_cts.stamp
 	$(call slice_judge,4_1_cts,placement)
 
 cts-slice: $(SLICE_DIR)/4_1_cts.odb
+
+# clock tree size on the frozen core and the nearest row pairs either side
+SLICE_TREE_CORES := 72.90 73.44 73.98
+SLICE_TREE_LIMIT_PCT := 5
+SLICE_TREE_DIR := build/slice_tree
+SLICE_TREE_DBS := $(foreach core,$(SLICE_TREE_CORES),$(SLICE_TREE_DIR)/$(core)/4_1_cts.odb)
+SLICE_TREE_COUNTS := $(foreach core,$(SLICE_TREE_CORES),$(SLICE_TREE_DIR)/$(core)/tree_size.txt)
+SLICE_TREE_FAULTS := $(SLICE_TREE_DIR)/faults
+
+# Every core starts from the slice's present netlist. The sub-make is told
+# that the netlist is up to date, so a changed source never starts a
+# synthesis of its own there, and the stamps still follow the netlist's
+# content. This is a pattern rule so that the explicit stage rules of the
+# sub-make take precedence over it, and its layouts are kept as secondary
+# files, which make would otherwise delete as intermediate.
+.SECONDARY: $(SLICE_TREE_DBS)
+
+$(SLICE_TREE_DIR)/%/4_1_cts.odb: FORCE
+	@test -f $(SLICE_NETLIST) || { echo "no netlist $(SLICE_NETLIST)"; exit 1; }
+	$(MAKE) --no-print-directory -o $(SLICE_NETLIST) SLICE_NETLIST=$(SLICE_NETLIST) SLICE_DIR=$(@D) \
+	  "SLICE_CORE_SIZE=$* $*" $@
+
+$(SLICE_TREE_DIR)/%/tree_size.txt: $(SLICE_TREE_DIR)/%/4_1_cts.odb flow/slice/tree_size.tcl
+	rm -f $@
+	env $(SLICE_ENV) OUT_DIR=$(@D) IN_DB=$< TREE_SIZE=$@ \
+	  $(PNR) $(PNR_FLAGS) flow/slice/tree_size.tcl > $(@D)/tree_size.log 2>&1 \
+	  || { rm -f $@; tail -20 $(@D)/tree_size.log; exit 1; }
+
+slice-tree-cores: $(SLICE_TREE_COUNTS) flow/slice/tree_size.py
+	python3 flow/slice/tree_size.py --limit $(SLICE_TREE_LIMIT_PCT) $(SLICE_TREE_COUNTS)
+
+# The comparison must fail on a core whose tree grew one buffer past the
+# limit, on a missing count and on a count it cannot read, and the count
+# must stop where the clock reaches a logic gate.
+slice-tree-cores-fault: $(SLICE_TREE_COUNTS) flow/slice/tree_size.py flow/slice/tree_size.tcl \
+  tests/cases/tree_size_fault.py tests/cases/tree_clock_to_data.tcl
+	rm -rf $(SLICE_TREE_FAULTS) && mkdir -p $(SLICE_TREE_FAULTS)
+	for mode in grown missing unparsed; do \
+	  python3 tests/cases/tree_size_fault.py $$mode $(SLICE_TREE_LIMIT_PCT) $(SLICE_TREE_FAULTS)/$$mode $(SLICE_TREE_COUNTS) \
+	    || exit 1; \
+	  ! python3 flow/slice/tree_size.py --limit $(SLICE_TREE_LIMIT_PCT) \
+	    $(patsubst $(SLICE_TREE_DIR)/%,$(SLICE_TREE_FAULTS)/$$mode/%,$(SLICE_TREE_COUNTS)) \
+	    > $(SLICE_TREE_FAULTS)/$$mode.log 2>&1 || exit 1; \
+	  grep "^FAIL" $(SLICE_TREE_FAULTS)/$$mode.log || exit 1; \
+	done
+	env $(SLICE_ENV) OUT_DIR=$(SLICE_TREE_FAULTS) IN_DB=$(firstword $(SLICE_TREE_DBS)) OUT_DB=$(SLICE_TREE_FAULTS)/clock_to_data.odb \
+	  $(PNR) $(PNR_FLAGS) tests/cases/tree_clock_to_data.tcl > $(SLICE_TREE_FAULTS)/clock_to_data.log 2>&1
+	! env $(SLICE_ENV) OUT_DIR=$(SLICE_TREE_FAULTS) IN_DB=$(SLICE_TREE_FAULTS)/clock_to_data.odb \
+	  TREE_SIZE=$(SLICE_TREE_FAULTS)/clock_to_data.txt $(PNR) $(PNR_FLAGS) flow/slice/tree_size.tcl \
+	  > $(SLICE_TREE_FAULTS)/clock_to_data.count.log 2>&1
+	grep "neither a buffer, an inverter, a clock gate nor a register" $(SLICE_TREE_FAULTS)/clock_to_data.count.log
+	test ! -e $(SLICE_TREE_FAULTS)/clock_to_data.txt
 
 # timing repair after the tree: setup and hold in functional mode, then hold
 # in shift mode, with the slow and fast corners loaded together

@@ -81,6 +81,7 @@ step build-slice make THREADS=8 gds-slice views-slice views-slice-handoff
 for grade in $grades; do
   launch "signoff-slice-$grade" signoff run "$(config vrf_slice "$grade")" --release -j 4
 done
+step slice-tree make THREADS=4 slice-tree-cores slice-tree-cores-fault
 step build-top make THREADS=6 gds-top views-top-handoff
 for grade in $grades; do
   finish "signoff-slice-$grade"

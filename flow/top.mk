@@ -62,7 +62,7 @@ TOP_ENV = DESIGN=vrf_top FLOW_DIR=flow/top OUT_DIR=$(TOP_DIR) \
 
 TOP_SETUP := flow/top/setup.tcl
 
-.PHONY: floorplan-top place-top picture-top picture-route-top ir-top check-floorplan-top check-floorplan-fault-top cts-top hold-sources-top repair-top grt-top route-top antenna-top fill-top flat-top flat-classes gds-top-alone gds-top
+.PHONY: floorplan-top place-top picture-top picture-route-top ir-top check-floorplan-top check-floorplan-fault-top cts-top hold-sources-top repair-top grt-top route-top antenna-top fill-top flat-top flat-classes slice-input-arrivals gds-top-alone gds-top
 
 # floorplan, power grid, pins and scan flops
 $(TOP_DIR)/2_1_floorplan.stamp: $(TOP_NETLIST) FORCE
@@ -339,6 +339,14 @@ flat-classes: $(TOP_FLAT)/vrf_slice.spef $(TOP_FLAT)/vrf_top.spef flow/top/flat_
 	  $(PYTHON_EXE) flow/top/flat_classes.py $(FLAT_CLASSES)/$$grade > $(FLAT_CLASSES)/$$grade/classes.txt || exit 1; \
 	done
 	cat $(FLAT_CLASSES)/*/classes.txt
+
+# earliest arrival at each group of slice inputs at FF, against which the
+# slices' minimum input budgets are judged
+slice-input-arrivals: FLAT_RUNS := func.ff shift.ff
+slice-input-arrivals: FLAT_GRADES := 1300
+slice-input-arrivals: $(TOP_FLAT)/vrf_slice.spef $(TOP_FLAT)/vrf_top.spef flow/top/slice_input_arrivals.tcl flow/top/flat_load.tcl
+	$(call flat_sessions,flow/top/slice_input_arrivals.tcl,$(TOP_FLAT)/slice_inputs)
+	cat $(TOP_FLAT)/slice_inputs/1300/slice_inputs.*.txt
 
 # layout stream of the top alone, with the slices as their abstracts, and
 # the final stream with the slices' own layouts merged in

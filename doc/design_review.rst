@@ -151,6 +151,48 @@ One reading of its plan against the requirements and the released design raised 
      - The core is now given as dimensions, and the tree is measured on 72.90, 73.44 and 73.98 um a side with one netlist.
      - Run record Register file placement and the slice clock tree: 240, 249 and 247 tree buffers, within 3.8% of each other
 
+Review of the release 1.2 plan
+------------------------------
+
+Release 1.2 adds speed grade 1300 (769.2 ps) on one layout of each level, signed off at both grades.
+One reading of its plan against the requirements, the locked limits of both grades and the released design raised the faults below, and the plan was corrected for each before any change was made.
+Every change of the release then took its reason from the run record Release 1.1 at 769.2 ps, which timed release 1.1's layouts at the new period class by class.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 28
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - G1
+     - The plan counted a shorter clock trunk as the main gain on D and the store read, but reconvergence credit returns most of the trunk's derate, and a uniform offset of the slices moves the store read back by the same amount.
+     - serious
+     - D and the store read were to get a west-to-east gradient with the port registers kept within 38.5 ps of their mean, and the lane repeaters were to be sized for what it leaves.
+     - Run record Column gradient of the top's clock: a gradient on the slices' clock pins gave D +18.5 ps and cost the ``ld_`` inputs 55.2 ps in flat timing, so it was not taken. The rebuilt top meets D by +20.4 ps and the store read by +22.4 ps in flat timing at 769.2 ps without it. Run record Repeaters for the top's long lanes: the repeater study and a rebuffered copy of release 1.1's store lanes (store read +204 ps at placement), not taken for the same reason
+   * - G2
+     - Raising the slice's minimum input budgets in the ``func`` constraints alone is undone by the shift pass, and the slice configuration's entries cap the minimum at 0 ps in both modes.
+     - serious
+     - Raised minimums in both modes' constraints and the configuration's entries, derived from the top's layout at FF, checked by flat hold at FF in both modes over all eight slices.
+     - Run record Minimum input budgets of the slice: earliest arrivals 37 to 76 ps at FF (``make slice-input-arrivals``), 236 of each slice's 369 hold cells behind its inputs. Open: the slice's locked limits hold every minimum at 0 ps in ``shift``, so the budgets were not raised. Flat hold at FF in both modes over all eight slices is part of ``make flat-top`` at both grades
+   * - G3
+     - A top at 14.55 mW at 1.3 GHz passes the plan's first figure and draws about 13.43 mW at 1.2 GHz, over release 1.1's 13.35 mW on the same layout.
+     - serious
+     - 13.35 mW at 1.2 GHz binds, 14.46 mW at 1.3 GHz, both measured at every trial that changes the top's drive.
+     - Power check of the top's sign-off at both grades (run record Release 1.2)
+   * - G4
+     - With one design file at 833.3 ps the bench and workload of grade 1300 would run at 1.2 GHz, and a top configuration that finds the slice's run by its GDS alone can take the other grade's run.
+     - serious
+     - Each grade has its own design file (``designs/*_1300.json``, written by ``flow/grade/design_json.py``), and each top configuration names its own grade's slice run as the slice's report.
+     - The four sign-off runs of the release, each top run reading the slice run of its grade (run record Release 1.2)
+   * - G5
+     - The slack table took its classes from release 1.0's layouts, the slice's own slack hid what flat timing loses, the ``op_bus`` budget's fall was understated, and the lanes were planned on M5 to M7.
+     - minor
+     - Table rebuilt from release 1.1 in flat timing, read select restructured, lanes on M4 and M6.
+     - Run record Release 1.1 at 769.2 ps. The slice's worst path there was the shift unit (+1.6 ps at its sign-off, -7.1 ps flat), and the read select met by +10.0 and +19.9 ps. The read select is a tree over groups of four entries (run record Read select tree, ``make equiv-regfile-tree`` and its fault case in CI)
+
 Reading of the landed design
 ----------------------------
 

@@ -94,8 +94,8 @@ A layout that already exists is taken as it stands and only a missing one is bui
      - ``vrf_top.spef``, ``vrf_slice.spef``
      - the kit's extraction rules
    * - SDC
-     - ``sdc/vrf_top.func.sdc``, ``sdc/vrf_top.shift.sdc`` and the slice's pair
-     - the constraints that sign-off lists for each mode
+     - ``sdc/vrf_top.func.grade1200.sdc``, ``sdc/vrf_top.func.grade1300.sdc``, the ``shift`` pair and the slice's four
+     - the constraints that sign-off lists for each mode, one copy for each speed grade with the grade written in
    * - bump assignment
      - the bump assignment table
      - the top's grid
@@ -104,6 +104,10 @@ A layout that already exists is taken as it stands and only a missing one is bui
      - the sign-off runs and the project's drop scripts
 
 The kit has a single extraction model, so each level has one SPEF, which stands behind all three Liberty corners.
+
+One set of views serves both speed grades.
+The Liberty models are written from the constraints of grade 1300, and the only arcs that follow the period are the top's reset pins, which are bounded by one core period: their 769.2 ps bound is tighter than grade 1200's 833.3 ps, so the models hold at both grades.
+Each grade has its own SDC, which differs only in the core period and the top's ``op_bus``, ``ld_``, ``st_`` and ``retry_`` budgets (interface specification, section Speed grades).
 
 Abstracts
 ~~~~~~~~~
@@ -284,7 +288,7 @@ Each entry gives the mean and, in parentheses, the range of the late arrival (ps
 
 The early arrivals are 9 to 24 ps below the late ones on average at every corner.
 No slice register is clocked by ``clk_reg``.
-The port budgets that the block's constraints assume are tabled in the design plan, section Ports, with a ``BUFx4_ASAP7_75t_R`` driving each input and 4 fF on each output.
+The port budgets that the block's constraints assume are tabled in the design plan, sections Ports (grade 1200) and Speed grade 1300, with a ``BUFx4_ASAP7_75t_R`` driving each input and 4 fF on each output.
 The scan pins are timed in functional operation at 100 ps outside, and they carry no data there.
 
 ``rst_n`` and ``rst_reg_n`` are active low, may be asserted asynchronously and are synchronized inside the block.
@@ -298,7 +302,7 @@ At power-up ``rst_n`` must be asserted together with ``rst_reg_n``.
      - minimum length
      - first accepting edge after release
    * - ``rst_n``
-     - two ``clk`` periods (1,666 ps)
+     - two ``clk`` periods (1,666 ps at grade 1200, 1,538 ps at grade 1300)
      - the fifth rising ``clk`` edge after ``rst_n`` rises
    * - ``rst_reg_n``
      - two ``clk_reg`` periods (20 ns at 100 MHz)

@@ -46,7 +46,7 @@ Top ports
    * - ``clk``
      - in
      -
-     - core clock, 1.2 GHz
+     - core clock, 1.2 GHz (grade 1200) or 1.3 GHz (grade 1300)
    * - ``rst_n``
      - in
      - async
@@ -137,6 +137,44 @@ Top ports
      - scan chain outputs
 
 Every input except the clocks, resets and scan controls is registered at its pins, and every output comes from a register.
+
+Speed grades
+------------
+
+The block is sold in two speed grades on one layout.
+Function, ports, pipeline and latencies are the same in both, and so are the register port clock (100 MHz), the scan shift clock (100 MHz) and every minimum reset length counted in periods.
+The budgets are counted from the mean clock arrival at the port registers, and the budgets of grade 1300 keep grade 1200's as fractions of the core period.
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - grade 1200
+     - grade 1300
+   * - ``clk``
+     - 833.3 ps (1.2 GHz)
+     - 769.2 ps (1.3 GHz)
+   * - ``op_bus`` input delay, at most
+     - 333 ps
+     - 307.7 ps (40%)
+   * - ``ld_valid``, ``ld_data`` input delay, at most
+     - 417 ps
+     - 384.6 ps (50%)
+   * - ``st_valid``, ``st_data`` output delay, at most
+     - 375 ps
+     - 346.2 ps (45%)
+   * - ``retry_*`` output delay, at most
+     - 458 ps
+     - 423.1 ps (55%)
+   * - port registers from their mean clock arrival
+     - 41.7 ps
+     - 38.5 ps
+   * - ``rst_n``, ``rst_reg_n`` from the pin, and the register port crossings
+     - one core period
+     - one core period
+   * - register port and scan ports
+     - 4.0 ns in and out on ``clk_reg``, and in ``shift``
+     - the same
 
 Operation bus
 -------------
@@ -522,9 +560,9 @@ Let ``rst_n`` fall between rising edges E0 and E1 of ``clk``, and rise between E
 * The first operation accepted is the one on ``op_bus`` at Ek+5, the fifth rising edge after ``rst_n`` rises.
 * The register port keeps running. An access performed at or before E4 completes its handshake. One not yet performed waits, and is performed at Ek+5 or later.
 
-The minimum length of ``rst_n`` is two ``clk`` periods (1,666 ps).
+The minimum length of ``rst_n`` is two ``clk`` periods (1,666 ps at grade 1200, 1,538 ps at grade 1300).
 The synchronizer's first flop must sample it low at least once with its setup and hold times met.
-A pulse of two periods spans two rising edges, and at one of them it has at least half a period (416 ps) on each side, which covers those times and the skew between the pin and the synchronizer.
+A pulse of two periods spans two rising edges, and at one of them it has at least half a period (416 ps, or 384 ps at grade 1300) on each side, which covers those times and the skew between the pin and the synchronizer.
 The core is then in reset for at least one edge, and one edge in reset clears every pipeline stage, because every valid bit and every write enable is reset at once.
 The handshake is not cleared by ``rst_n``.
 

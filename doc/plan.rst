@@ -702,6 +702,51 @@ The scan pins carry no data in ``func`` and are read only in ``shift``.
 Their functional budget was cut from 417 ps to 100 ps because the scan outputs of the north row missed 417 ps by up to 42.7 ps at the first placement, with 267 ps from the slice clock to its scan output and about 250 um of wire to the south edge (run record Top first placement).
 The slice's own port budgets follow from the top's placement and are kept in the slice's sign-off configuration.
 
+Speed grade 1300
+~~~~~~~~~~~~~~~~
+
+Grade 1300 runs ``clk`` at 769.2 ps, a quarter of 5,200 MT/s, on the same layouts, and keeps every other clock, corner, derate and uncertainty.
+After the setup uncertainty 744.2 ps remain, 64.1 ps less than at grade 1200.
+The port budgets keep their share of the period, so the time inside falls by the rest of the 64.1 ps.
+
+.. list-table::
+   :header-rows: 1
+
+   * - interface
+     - outside delay, grade 1300
+     - left inside
+     - change from grade 1200
+   * - ``op_bus``
+     - input 307.7 ps (40%)
+     - 436.5 ps
+     - -38.8 ps
+   * - ``ld_valid``, ``ld_data``
+     - input 384.6 ps (50%)
+     - 359.6 ps
+     - -31.7 ps
+   * - ``st_valid``, ``st_data``
+     - output 346.2 ps (45%)
+     - 398.0 ps
+     - -35.3 ps
+   * - ``retry_*``
+     - output 423.1 ps (55%)
+     - 321.1 ps
+     - -29.2 ps
+
+The port registers must lie within 5% of the period of their mean, 38.5 ps.
+The slice's own budgets stand for the top's wires and stay the same at both grades, which leaves the slice 64.1 ps less for its paths from its own registers.
+The reset pins and the register port crossings are bounded by one core period, and the reset pins' bound counts from the pin, since no register launches them.
+
+Release 1.1's layouts timed at 769.2 ps missed by 7.1 ps inside the slice, 6.9 ps on the store read and 0.4 ps on D in flat timing, and met the ``ld_`` inputs by 4.4 ps (run record Release 1.1 at 769.2 ps).
+The layouts of release 1.2 are built to the constraints of grade 1300: the slice is repaired to a setup margin of 20 ps, which covers the 8.7 ps that flat timing loses inside it, and the top's routed repair works to 20 ps at 769.2 ps.
+The read select of the register file is a tree over groups of four entries, with the decode ahead of the data, which shortened the slice's placed read paths by 79 to 127 ps (run record Read select tree).
+Flat timing of the rebuilt levels at 769.2 ps then meets every class, with D at +20.4 ps, the store read at +22.4 ps and the ``ld_`` inputs at +26.6 ps, and hold at FF at +7.4 ps (``make flat-classes``, commit 8278c8e).
+
+Two further levers were judged in flat timing and not taken.
+A west-to-east gradient of the slices' clock pins, one delay cell a column, gave D 18.5 ps but moved the mean arrival that the port budgets count from and cost the ``ld_`` inputs 55.2 ps (run record Column gradient of the top's clock).
+Repeaters from the repeater study on the store lanes gave the store read about 200 ps at placement on a copy of release 1.1's top, which the rebuilt top did not need (run record Repeaters for the top's long lanes).
+The slices' minimum input budgets stay at 0 ps, because the slice's locked limits hold them there in ``shift`` (run record Minimum input budgets of the slice).
+
 Cells
 ~~~~~
 

@@ -259,7 +259,7 @@ The block carries it to the centre of its spine and balances its own tree, so th
 ``clk_reg`` enters on the south edge and is asynchronous to ``clk`` in functional operation.
 In scan shift the tester drives both clocks in phase at 100 MHz.
 
-The latencies are the rising clock arrivals at the register clock pins in flat timing, from an ideal edge at the clock port and without derates (make views-compare on the layouts of release 1.1, commit fe5cd76).
+The latencies are the rising clock arrivals at the register clock pins in flat timing, from an ideal edge at the clock port and without derates (make views-compare on the layouts of release 1.2, built at commit 8278c8e; the latencies do not depend on the grade).
 Each entry gives the mean and, in parentheses, the range of the late arrival (ps).
 
 .. list-table::
@@ -272,21 +272,21 @@ Each entry gives the mean and, in parentheses, the range of the late arrival (ps
      - FF
    * - ``clk``
      - the top's own, 1,909
-     - 493.8 (465.5 to 517.1)
-     - 353.2 (332.8 to 368.7)
-     - 273.3 (257.5 to 284.0)
+     - 479.1 (453.3 to 487.9)
+     - 343.2 (323.0 to 351.8)
+     - 266.0 (249.2 to 274.7)
    * - ``clk``
      - the slices', 29,184
-     - 487.5 (470.0 to 499.9)
-     - 350.2 (337.6 to 358.7)
-     - 272.6 (262.0 to 280.1)
+     - 473.0 (460.7 to 486.8)
+     - 341.5 (331.4 to 350.0)
+     - 267.2 (258.3 to 273.5)
    * - ``clk_reg``
      - the register port's, 57
-     - 471.9 (470.2 to 475.4)
-     - 324.3 (322.7 to 326.6)
-     - 239.6 (237.9 to 240.8)
+     - 444.7 (443.0 to 445.9)
+     - 305.8 (304.4 to 307.0)
+     - 226.0 (223.4 to 227.3)
 
-The early arrivals are 9 to 24 ps below the late ones on average at every corner.
+The early arrivals are 9 to 25 ps below the late ones on average at every corner.
 No slice register is clocked by ``clk_reg``.
 The port budgets that the block's constraints assume are tabled in the design plan, sections Ports (grade 1200) and Speed grade 1300, with a ``BUFx4_ASAP7_75t_R`` driving each input and 4 fF on each output.
 The scan pins are timed in functional operation at 100 ps outside, and they carry no data there.

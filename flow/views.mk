@@ -213,7 +213,7 @@ VIEWS_STEMS_shift := $(addprefix shift_,$(VIEWS_SHIFT_CORNERS))
 VIEWS_MODELS := $(foreach stem,$(VIEWS_MODEL_STEMS),$(VIEWS_SLICE)/vrf_slice_$(stem).lib $(VIEWS_TOP)/vrf_top_$(stem).lib)
 VIEWS_COMPARE_RUNS := vrf_slice.func vrf_slice.shift vrf_top.func vrf_top.shift
 
-.PHONY: views-compare views-compare-fault
+.PHONY: views-compare views-compare-fault views-compare-1200
 .PRECIOUS: $(VIEWS_COMPARE)/ports.%.txt
 
 $(VIEWS_COMPARE)/flat_inputs.ok: FORCE
@@ -270,6 +270,13 @@ views-compare: $(foreach run,$(VIEWS_COMPARE_RUNS),$(VIEWS_COMPARE)/compare.$(ru
   $(foreach corner,$(VIEWS_CORNERS),$(VIEWS_COMPARE)/latency.$(corner).txt)
 	@for run in $(VIEWS_COMPARE_RUNS); do echo "$$run"; cat $(VIEWS_COMPARE)/compare.$$run.txt; done
 	@for corner in $(VIEWS_CORNERS); do echo "latency at $$corner"; cat $(VIEWS_COMPARE)/latency.$$corner.txt; done
+
+# The models are written from the constraints of grade 1300 and are held
+# against flat timing under those of grade 1200 as well, without being
+# written again.
+views-compare-1200: views
+	$(MAKE) --no-print-directory GRADE=1200 VIEWS_COMPARE=$(VIEWS_DIR)/compare_1200 $(addprefix -o ,$(VIEWS_MODELS)) \
+	  views-compare
 
 # The comparison must fail on flat figures with one port's lines left out
 # and a line that it cannot read, and on a model with the late tables of its

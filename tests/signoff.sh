@@ -93,7 +93,7 @@ for grade in $grades; do
   if [ $first = 1 ]; then
     step floorplan-final make THREADS=2 check-final-layout
     step flat-timing make THREADS=4 flat-top
-    step views make THREADS=4 views check-views check-views-fault views-compare views-compare-fault
+    step views make THREADS=4 views check-views check-views-fault views-compare views-compare-fault views-compare-1200
     step handoff make THREADS=2 check-bump-assignment check-bump-assignment-faults
     step scan-and-reset make THREADS=4 verify
     first=0

@@ -250,6 +250,7 @@ Release 1.1's are those of ``make views-compare`` on its layouts (commit fe5cd76
 The release 1.0 setup figures of ``vrf_top`` are those of ``rst_reg_n``, whose written check subtracted the clock latency.
 The top's setup margin of 0.00 ps is that of the reset pins, whose checks are the block's own bound.
 Every arc of release 1.1's models bounds flat timing at every point, and ``make views-compare`` passes on all four level and mode pairs.
+Release 1.2's models are written from the constraints of grade 1300, and every arc bounds flat timing at every point under the constraints of both grades (``make views-compare`` and ``make views-compare-1200`` on the layouts built at commit 8278c8e): the worst margins are 0.04 to 0.14 ps on every class but the top's reset bounds, which stay at 0.00 ps.
 
 Clocks and resets
 -----------------

@@ -57,6 +57,11 @@ The top's registers then lay 46.7 ps before the slices' pins plus their insertio
      - +151.3
      - +36.3
      - +48.4
+   * - X2
+     - +212.3
+     - +196.8
+     - +54.6
+     - +23.0
    * - check results
      - +242.7
      - +157.7
@@ -85,7 +90,7 @@ Result
 
 D gained 18.5 ps and the store read 2.5 ps, but the ``ld_`` inputs lost 55.2 ps and missed by 28.6 ps.
 The port budgets count from the mean arrival of every register, and in flat timing the slices' registers are most of them, so the mean moved later with the east slices while the ``ld_`` capture registers stayed where they were.
-Hold at FF on the outputs fell to +1.3 ps, because the tree builder balanced the top's registers against slices that it then saw arrive later.
+Hold at FF fell to +23.0 ps on X2, the broadcast from the spine into the slices, and to +1.3 ps on the outputs, because the tree builder balanced the top's registers against slices that it then saw arrive later.
 The store read gained little, because its worst paths start in the west slices, which the gradient does not move.
 
 The gradient was not taken.

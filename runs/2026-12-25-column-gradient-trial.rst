@@ -90,7 +90,7 @@ Result
 
 D gained 18.5 ps and the store read 2.5 ps, but the ``ld_`` inputs lost 55.2 ps and missed by 28.6 ps.
 The port budgets count from the mean arrival of every register, and in flat timing the slices' registers are most of them, so the mean moved later with the east slices while the ``ld_`` capture registers stayed where they were.
-Hold at FF fell to +23.0 ps on X2, the broadcast from the spine into the slices, and to +1.3 ps on the outputs, because the tree builder balanced the top's registers against slices that it then saw arrive later.
+Hold at FF fell to +23.0 ps on X2, the broadcast from the spine registers into the later slices, and to +1.3 ps on the outputs, whose budgets count from the same mean arrival.
 The store read gained little, because its worst paths start in the west slices, which the gradient does not move.
 
 The gradient was not taken.

@@ -178,18 +178,23 @@ TOP_BAR_CLEARANCE := 4.0
 TOP_CLOCK_PORT_LEAD := 60
 # west port registers from the mean arrival at SS, once their gates move up
 TOP_PORT_GATE_GAP := 30
+# Largest leaf cluster below the column taps, as sinks and span in um. With
+# the builder's own clusters the tree took 177 buffers on one build and 292
+# on the next, which differed only in the slice's view, and the larger tree
+# cost the top's own cells 0.5 mW at 1.2 GHz (run record Release 1.2).
+TOP_CLOCK_CLUSTER := 30 80
 
 $(TOP_DIR)/4_1_cts.stamp: $(TOP_DIR)/3_place.odb FORCE
 	@$(STAMP) $@ $< $(TOP_SDC) $(TOP_SLICE_LIB) $(TOP_SETUP) flow/top/cts.tcl "$(TOP_CLOCK_BUFFERS)" $(TOP_CLOCK_ROOT) \
 	  $(TOP_CLOCK_DELAY_CELL) $(TOP_CLOCK_WIRE_LAYER) $(TOP_CLOCK_MAX_SKEW) $(TOP_TRUNK_STEP) $(TOP_BAR_CLEARANCE) \
-	  $(TOP_CLOCK_PORT_LEAD) $(TOP_PORT_GATE_GAP) $(TOP_SIGNAL_LAYERS) $(TOP_CLOCK_LAYERS)
+	  $(TOP_CLOCK_PORT_LEAD) $(TOP_PORT_GATE_GAP) "$(TOP_CLOCK_CLUSTER)" $(TOP_SIGNAL_LAYERS) $(TOP_CLOCK_LAYERS)
 
 $(TOP_DIR)/4_1_cts.odb: $(TOP_DIR)/4_1_cts.stamp
 	rm -f $@
 	env $(TOP_ENV) IN_DB=$(TOP_DIR)/3_place.odb SLICE_LIB=$(TOP_SLICE_LIB) CLOCK_BUFFERS="$(TOP_CLOCK_BUFFERS)" \
 	  CLOCK_ROOT=$(TOP_CLOCK_ROOT) CLOCK_DELAY_CELL=$(TOP_CLOCK_DELAY_CELL) CLOCK_WIRE_LAYER=$(TOP_CLOCK_WIRE_LAYER) \
 	  CLOCK_MAX_SKEW=$(TOP_CLOCK_MAX_SKEW) TRUNK_STEP=$(TOP_TRUNK_STEP) BAR_CLEARANCE=$(TOP_BAR_CLEARANCE) CLOCK_PORT_LEAD=$(TOP_CLOCK_PORT_LEAD) \
-	  PORT_GATE_GAP=$(TOP_PORT_GATE_GAP) SIGNAL_LAYERS=$(TOP_SIGNAL_LAYERS) CLOCK_LAYERS=$(TOP_CLOCK_LAYERS) \
+	  PORT_GATE_GAP=$(TOP_PORT_GATE_GAP) CLOCK_CLUSTER="$(TOP_CLOCK_CLUSTER)" SIGNAL_LAYERS=$(TOP_SIGNAL_LAYERS) CLOCK_LAYERS=$(TOP_CLOCK_LAYERS) \
 	  $(PNR) $(PNR_FLAGS) flow/top/cts.tcl > $(TOP_DIR)/4_1_cts.log 2>&1 \
 	  || { tail -20 $(TOP_DIR)/4_1_cts.log; exit 1; }
 	cat $(TOP_DIR)/4_1_cts.summary

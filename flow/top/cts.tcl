@@ -102,7 +102,12 @@ foreach inst $clock_buffers {
 # against the slice clock pins plus the insertion delay of the slice's
 # Liberty view, and builds clk_reg its own tree from the south edge.
 detailed_placement
-clock_tree_synthesis -buf_list $::env(CLOCK_BUFFERS) -root_buf $::env(CLOCK_ROOT) -max_skew $::env(CLOCK_MAX_SKEW)
+set clusters {}
+if {$::env(CLOCK_CLUSTER) ne ""} {
+  lassign $::env(CLOCK_CLUSTER) size diameter
+  set clusters [list -sink_clustering_size $size -sink_clustering_max_diameter $diameter]
+}
+clock_tree_synthesis -buf_list $::env(CLOCK_BUFFERS) -root_buf $::env(CLOCK_ROOT) -max_skew $::env(CLOCK_MAX_SKEW) {*}$clusters
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 

@@ -181,12 +181,12 @@ Every change of the release then took its reason from the run record Release 1.1
      - A top at 14.55 mW at 1.3 GHz passes the plan's first figure and draws about 13.43 mW at 1.2 GHz, over release 1.1's 13.35 mW on the same layout.
      - serious
      - 13.35 mW at 1.2 GHz binds, 14.46 mW at 1.3 GHz, both measured at every trial that changes the top's drive.
-     - Power check of the top's sign-off at both grades (run record Release 1.2)
+     - Power check of the top's sign-off at both grades (run record Release 1.2): the top's own cells draw 13.930 mW at 1.3 GHz and 12.861 mW at 1.2 GHz. A build whose clock tree came out at 292 buffers drew 15.188 and 14.022 mW and was replaced by one with bounded leaf clusters (187 buffers)
    * - G4
      - With one design file at 833.3 ps the bench and workload of grade 1300 would run at 1.2 GHz, and a top configuration that finds the slice's run by its GDS alone can take the other grade's run.
      - serious
      - Each grade has its own design file (``designs/*_1300.json``, written by ``flow/grade/design_json.py``), and each top configuration names its own grade's slice run as the slice's report.
-     - The four sign-off runs of the release, each top run reading the slice run of its grade (run record Release 1.2)
+     - The four sign-off runs of the release, each top run reading the slice run of its grade (run record Release 1.2): the top counted each slice at 3.306 mW at grade 1300 and 3.050 mW at grade 1200
    * - G5
      - The slack table took its classes from release 1.0's layouts, the slice's own slack hid what flat timing loses, the ``op_bus`` budget's fall was understated, and the lanes were planned on M5 to M7.
      - minor

@@ -250,7 +250,7 @@ Release 1.1's are those of ``make views-compare`` on its layouts (commit fe5cd76
 The release 1.0 setup figures of ``vrf_top`` are those of ``rst_reg_n``, whose written check subtracted the clock latency.
 The top's setup margin of 0.00 ps is that of the reset pins, whose checks are the block's own bound.
 Every arc of release 1.1's models bounds flat timing at every point, and ``make views-compare`` passes on all four level and mode pairs.
-Release 1.2's models are written from the constraints of grade 1300, and every arc bounds flat timing at every point under the constraints of both grades (``make views-compare`` and ``make views-compare-1200`` on the layouts built at commit 8278c8e): the worst margins are 0.04 to 0.14 ps on every class but the top's reset bounds, which stay at 0.00 ps.
+Release 1.2's models are written from the constraints of grade 1300, and every arc bounds flat timing at every point under the constraints of both grades (``make views-compare`` and ``make views-compare-1200`` on the layouts built at commit 976f0bc): every class but the top's reset bounds keeps at least 0.04 ps, and the reset bounds, which are the block's own bound, stay at 0.00 ps.
 
 Clocks and resets
 -----------------
@@ -260,7 +260,7 @@ The block carries it to the centre of its spine and balances its own tree, so th
 ``clk_reg`` enters on the south edge and is asynchronous to ``clk`` in functional operation.
 In scan shift the tester drives both clocks in phase at 100 MHz.
 
-The latencies are the rising clock arrivals at the register clock pins in flat timing, from an ideal edge at the clock port and without derates (make views-compare on the layouts of release 1.2, built at commit 8278c8e; the latencies do not depend on the grade).
+The latencies are the rising clock arrivals at the register clock pins in flat timing, from an ideal edge at the clock port and without derates (make views-compare on the layouts of release 1.2, built at commit 976f0bc; the latencies do not depend on the grade).
 Each entry gives the mean and, in parentheses, the range of the late arrival (ps).
 
 .. list-table::
@@ -273,21 +273,21 @@ Each entry gives the mean and, in parentheses, the range of the late arrival (ps
      - FF
    * - ``clk``
      - the top's own, 1,909
-     - 479.1 (453.3 to 487.9)
-     - 343.2 (323.0 to 351.8)
-     - 266.0 (249.2 to 274.7)
+     - 480.2 (461.4 to 493.8)
+     - 343.7 (327.4 to 351.8)
+     - 266.2 (252.0 to 275.2)
    * - ``clk``
      - the slices', 29,184
-     - 473.0 (460.7 to 486.8)
-     - 341.5 (331.4 to 350.0)
-     - 267.2 (258.3 to 273.5)
+     - 470.4 (459.7 to 486.4)
+     - 339.4 (330.5 to 350.4)
+     - 265.4 (257.3 to 273.9)
    * - ``clk_reg``
      - the register port's, 57
-     - 444.7 (443.0 to 445.9)
-     - 305.8 (304.4 to 307.0)
-     - 226.0 (223.4 to 227.3)
+     - 458.8 (456.9 to 460.7)
+     - 315.1 (312.6 to 317.0)
+     - 232.8 (229.3 to 234.9)
 
-The early arrivals are 9 to 25 ps below the late ones on average at every corner.
+The early arrivals are 8 to 25 ps below the late ones on average at every corner.
 No slice register is clocked by ``clk_reg``.
 The port budgets that the block's constraints assume are tabled in the design plan, sections Ports (grade 1200) and Speed grade 1300, with a ``BUFx4_ASAP7_75t_R`` driving each input and 4 fF on each output.
 The scan pins are timed in functional operation at 100 ps outside, and they carry no data there.

@@ -7,7 +7,7 @@ DROP_SOLUTION_slice := $(POWER_DIR)/vrf_slice/open
 DROP_SOLUTION_top := $(POWER_DIR)/vrf_top/open
 DROP_SOLUTION_flat := $(FLAT_DIR)
 DROP_WIDTH_slice := 560
-DROP_BLOCK_LAYOUT := build/signoff/vrf_slice/layout/final.def
+DROP_BLOCK_LAYOUT := build/signoff/vrf_slice_1300/layout/final.def
 
 .PHONY: route-images drop-maps
 

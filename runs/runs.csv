@@ -81,3 +81,23 @@ top-bands,uncommitted,top routed and filled (extracted),5.6,0.0,7.1,0,0,2780.0,2
 2026-12-25-release-1.1,fe5cd76,clean make signoff top release sign-off (SIGNOFF PASS; 38.082 mW),31.0,0.0,6.6,0,0,2838.6,21975,498.4,28.3,
 2026-12-25-release-1.1,fe5cd76,clean make signoff drop at 1.25x all-gates-open (sum VDD 1.631% VSS 1.594%; one grid 1.420% 1.560%; 13 of 13 steps in 122.7 min),,,,,,,,,,
 2026-12-25-release-1.1,78382d4,continuous integration in a clean clone (12 of 12 pass 873 s beside the release run),,,,,,,,,,
+2026-12-25-release-1.1-at-769ps,9801217,slice sign-off timing of release 1.1's layout at 769.2 ps (worst path in the shift unit),1.6,0.0,13.1,,,,,196.4,11.4,
+2026-12-25-release-1.1-at-769ps,9801217,top sign-off timing of release 1.1's layout at 769.2 ps (store read; reset pins from the reference register -28.8; slice view's minimum period -7.1),-1.3,,6.6,,,,,498.4,53.0,
+2026-12-25-release-1.1-at-769ps,9801217,flat timing of release 1.1's layouts at 769.2 ps (slice internal; store read -6.9; D -0.4; ld_ +4.4),-7.1,,7.3,,,,,,,
+2026-12-25-read-select-tree,uncommitted,slice placement with the read select as a tree over groups of four (worst read arrival 632.4 ps against 721.1),71.4,,,,,2726.3,14746,,,50.5
+2026-12-25-column-gradient-trial,uncommitted,top filled with one delay cell a column on the slices' clock pins; flat timing at 769.2 ps (ld_ inputs; D +38.9),-28.6,,1.3,,,,22501,,,
+2026-12-25-slice-tree-cores,8278c8e,slice tree on cores of 72.90 73.44 73.98 um (241 239 246 buffers; 2.93%),,,,,,,,,,
+2026-12-25-release-1.2,4bd4abb,slice filled at grade 1300 with repair margin 20 ps (flow),64.7,0.0,10.7,,,2762.9,15203,188.4,44.3,51.7
+2026-12-25-release-1.2,4bd4abb,top filled at grade 1300 (flow); flat timing ld_ +18.0 D +22.0 store read +34.7,15.9,0.0,6.0,,,,21933,,,
+2026-12-25-release-1.2,4bd4abb,power at the workload of the build above (slice 3.377 mW at 1.3 GHz 3.116 at 1.2; top's own cells 14.001 and 12.923),,,,,,,,,,
+2026-12-25-release-1.2,8278c8e,slice filled at grade 1300 with the read select tree (flow),55.8,0.0,13.8,,,2744.6,15067,189.0,45.9,51.3
+2026-12-25-release-1.2,8278c8e,top filled at grade 1300 (flow); flat timing D +20.4 store read +22.4 ld_ +26.6 hold +7.4,20.6,0.0,7.4,,,,22329,,,
+2026-12-25-release-1.2,8278c8e,top whole sign-off grade 1300 (SIGNOFF PASS; block 41.634 mW; top's own cells 15.188 mW at 1.3 GHz and 14.022 at 1.2; tree 292 buffers),19.8,0.0,7.4,0,0,3001.3,22329,482.6,28.2,
+2026-12-25-release-1.2,8278c8e,top tree with leaf clusters 20 sinks 60 um (202 buffers; own cells 12.421 mW at 1.2 GHz; flat ld_ +4.4),11.0,0.0,,,,,22343,,,
+2026-12-25-release-1.2,8278c8e,top tree with leaf clusters 30 sinks 80 um (187 buffers; own cells 12.861 mW at 1.2 GHz; flat ld_ +22.8),13.4,0.0,,,,,22189,,,
+2026-12-25-release-1.2,976f0bc,slice whole sign-off grade 1300 recorded (SIGNOFF PASS; 3.306 mW),65.6,0.0,13.0,0,0,2744.6,15067,187.7,12.5,51.3
+2026-12-25-release-1.2,976f0bc,slice whole sign-off grade 1200 recorded (SIGNOFF PASS; 3.050 mW),129.7,0.0,13.0,0,0,2744.6,15067,187.7,12.5,51.3
+2026-12-25-release-1.2,976f0bc,top whole sign-off grade 1300 recorded (SIGNOFF PASS; block 40.375 mW; own cells 13.930 mW),15.8,0.0,6.8,0,0,2836.6,22189,486.2,16.3,
+2026-12-25-release-1.2,976f0bc,top partial sign-off grade 1200 recorded (timing power function size placement; block 37.257 mW; own cells 12.861 mW),47.5,0.0,6.8,,,2836.6,22189,,,
+2026-12-25-release-1.2,976f0bc,flat timing grade 1300 (grade 1200: setup +54.5 hold +7.1),22.8,0.0,7.1,,,,,,,
+2026-12-25-release-1.2,374a5eb,continuous integration in a clean clone (13 of 13 pass 1295 s on a loaded machine),,,,,,,,,,

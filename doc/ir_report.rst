@@ -242,6 +242,43 @@ The slice's drop at 1.25 times the opened power is 0.23% on each rail, inside it
 
 The one-grid solution was not run at the workload, so no one-grid figure exists there.
 
+Release 1.2 at 1.3 GHz
+~~~~~~~~~~~~~~~~~~~~~~
+
+Release 1.2 adds a grade at 1.3 GHz on new layouts, and the drop is held at that clock, where the power is highest.
+The figures below come from the sign-off runs of grade 1300 on the layouts of commit 976f0bc and ``make power-gates-open`` on them (run record Release 1.2).
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - VDD
+     - VSS
+   * - slice at the workload (sign-off)
+     - 0.178%
+     - 0.165%
+   * - top at the workload (sign-off)
+     - 0.736%
+     - 0.540%
+   * - slice at 1.25 times the all-gates-open power
+     - 0.270%, ``regfile_spine4_buffer``
+     - 0.230%, ``_03680__half0_buffer``
+   * - top's own cells, same
+     - 1.597%, ``rebuffer1770`` (12.069, 208.170)
+     - 1.411%, ``clkbuf_leaf_0__02921_`` (213.570, 135.000)
+   * - sum
+     - 1.777%, ``u_slice_4``
+     - 1.698%, ``u_slice_6``
+   * - one grid
+     - 1.515%, top cells
+     - 1.694%, ``u_slice_2``
+   * - limit
+     - 3%
+     - 3%
+
+With every clock gate open the slice draws 11.631 mW, the top's own cells 15.027 mW and the block 108.074 mW at 1.3 GHz.
+The held figure is 1.777% on VDD, 0.15 points above release 1.1's at 1.2 GHz, and leaves 1.22 points of the 3%.
+
 Worst points
 ------------
 
@@ -286,7 +323,7 @@ Where margin is wanted, the slice gains most from its rails under the register f
 Drop maps
 ---------
 
-Each map shows the drop of one rail at 1.25 times the all-gates-open power, as the worst drop in each 1.08 um square, on a scale from 0 to 2% of 0.70 V (``make drop-maps``, from the solutions of the run record Release 1.1, commit fe5cd76).
+Each map shows the drop of one rail at 1.25 times the all-gates-open power, as the worst drop in each 1.08 um square, on a scale from 0 to 2% of 0.70 V (``make drop-maps``, from the solutions of release 1.2 at 1.3 GHz, run record Release 1.2, layouts of commit 976f0bc).
 The top's map labels each slice with the drop at its pins, and every map outlines the keep-out.
 
 .. image:: images/drop_slice_VDD.png

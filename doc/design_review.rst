@@ -171,7 +171,7 @@ Every change of the release then took its reason from the run record Release 1.1
      - The plan counted a shorter clock trunk as the main gain on D and the store read, but reconvergence credit returns most of the trunk's derate, and a uniform offset of the slices moves the store read back by the same amount.
      - serious
      - D and the store read were to get a west-to-east gradient with the port registers kept within 38.5 ps of their mean, and the lane repeaters were to be sized for what it leaves.
-     - Run record Column gradient of the top's clock: a gradient on the slices' clock pins gave D +18.5 ps and cost the ``ld_`` inputs 55.2 ps in flat timing, so it was not taken. The rebuilt top meets D by +20.4 ps and the store read by +22.4 ps in flat timing at 769.2 ps without it. Run record Repeaters for the top's long lanes: the repeater study and a rebuffered copy of release 1.1's store lanes (store read +204 ps at placement), not taken for the same reason
+     - Run record Column gradient of the top's clock: a gradient on the slices' clock pins gave D +18.5 ps and cost the ``ld_`` inputs 55.2 ps in flat timing, so it was not taken. The rebuilt top meets D by +25.5 ps and the store read by +28.7 ps in flat timing at 769.2 ps without it (layouts of commit 976f0bc). Run record Repeaters for the top's long lanes: the repeater study and a rebuffered copy of release 1.1's store lanes (store read +204 ps at placement), not taken for the same reason
    * - G2
      - Raising the slice's minimum input budgets in the ``func`` constraints alone is undone by the shift pass, and the slice configuration's entries cap the minimum at 0 ps in both modes.
      - serious

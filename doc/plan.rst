@@ -740,7 +740,8 @@ The reset pins and the register port crossings are bounded by one core period, a
 Release 1.1's layouts timed at 769.2 ps missed by 7.1 ps inside the slice, 6.9 ps on the store read and 0.4 ps on D in flat timing, and met the ``ld_`` inputs by 4.4 ps (run record Release 1.1 at 769.2 ps).
 The layouts of release 1.2 are built to the constraints of grade 1300: the slice is repaired to a setup margin of 20 ps, which covers the 8.7 ps that flat timing loses inside it, and the top's routed repair works to 20 ps at 769.2 ps.
 The read select of the register file is a tree over groups of four entries, with the decode ahead of the data, which shortened the slice's placed read paths by 79 to 127 ps (run record Read select tree).
-Flat timing of the rebuilt levels at 769.2 ps then meets every class, with D at +20.4 ps, the store read at +22.4 ps and the ``ld_`` inputs at +26.6 ps, and hold at FF at +7.4 ps (``make flat-classes``, commit 8278c8e).
+The top's clock tree is built with leaf clusters of at most 30 sinks and 80 um, because the builder's own choice swung between 177 and 292 buffers and the larger tree put the top's own cells over their power target (run record Release 1.2).
+Flat timing of the rebuilt levels at 769.2 ps then meets every class, with the ``ld_`` inputs at +22.8 ps, D at +25.5 ps, the store read at +28.7 ps and inside the slice +55.8 ps, and hold at FF at +7.1 ps (``make flat-classes``, layouts of commit 976f0bc).
 
 Two further levers were judged in flat timing and not taken.
 A west-to-east gradient of the slices' clock pins, one delay cell a column, gave D 18.5 ps but moved the mean arrival that the port budgets count from and cost the ``ld_`` inputs 55.2 ps (run record Column gradient of the top's clock).

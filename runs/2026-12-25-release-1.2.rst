@@ -2,7 +2,7 @@ Release 1.2
 ===========
 
 Release 1.2 adds speed grade 1300 (769.2 ps) on one layout of each level, signed off at both grades.
-Its layouts were built at commit 976f0bc in the working tree (``make gds-slice views-slice gds-top``, grade 1300), and all four sign-off configurations were run on them there.
+Its layouts are those of commit 976f0bc, built to grade 1300. The slice was built by the flow of commit 8278c8e, which 976f0bc does not change, and the top's stages from the tree on in a scratch checkout with 976f0bc's tree setting given on the make command line. In the working tree at 976f0bc, ``make gds-top`` then found every stage up to date, since each stage's stamp holds the content of its inputs. All four sign-off configurations were run on these layouts in the working tree.
 Every change of the release names its reason in run record Release 1.1 at 769.2 ps.
 
 Builds

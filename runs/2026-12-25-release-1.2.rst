@@ -75,8 +75,8 @@ Sign-off
      - +6.8 ps
      - 40.375 mW, the top's own cells 13.930 mW
    * - ``vrf_top``, reading the slice run ``build/signoff/vrf_slice``
-     - ``--record --only bench,size,placement,routing,power,slack,sdc,constrained,exceptions,record``
-     - all 9 passed
+     - ``--record --only bench,size,placement,routing,power,slack,sdc,constrained,exceptions,record``, then whole
+     - all 9 passed, then SIGNOFF PASS, 31 passed, the record included
      - +47.5 ps
      - +6.8 ps
      - 37.257 mW, the top's own cells 12.861 mW
@@ -136,4 +136,4 @@ Continuous integration passed 13 of 13 in a clean clone of commit e698521 with a
 
 Not yet run: ``make signoff`` from a clean checkout, which gives the four configurations in the sign-off command's release mode.
 One grade of it takes about 2.2 hours on this machine, so the two grades are to be run from one commit as two recorded runs (``SIGNOFF_GRADES=1300``, then ``1200``).
-A whole run of ``vrf_top`` at grade 1200 on these layouts was not made either; its partial run above covers its timing, power and function figures.
+The whole run of ``vrf_top`` at grade 1200 on these layouts, made after its partial recorded run, gave SIGNOFF PASS with 31 checks passed, its figures within the record.

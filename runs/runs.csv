@@ -102,3 +102,4 @@ top-bands,uncommitted,top routed and filled (extracted),5.6,0.0,7.1,0,0,2780.0,2
 2026-12-25-release-1.2,976f0bc,flat timing grade 1300 (grade 1200: setup +54.5 hold +7.1),22.8,0.0,7.1,,,,,,,
 2026-12-25-release-1.2,374a5eb,continuous integration in a clean clone (13 of 13 pass 1295 s on a loaded machine),,,,,,,,,,
 2026-12-25-release-1.2,976f0bc,drop at 1.25x all-gates-open at 1.3 GHz (sum VDD 1.777% VSS 1.698%; one grid 1.515% 1.694%; block 108.074 mW open),,,,,,,,,,
+2026-12-25-release-1.2,11e6e16,top whole sign-off grade 1200 on the layouts of 976f0bc (SIGNOFF PASS; 31 passed; record compared),47.5,0.0,6.8,0,0,2836.6,22189,,,

@@ -246,7 +246,7 @@ Release 1.2 at 1.3 GHz
 ~~~~~~~~~~~~~~~~~~~~~~
 
 Release 1.2 adds a grade at 1.3 GHz on new layouts, and the drop is held at that clock, where the power is highest.
-The figures below come from the sign-off runs of grade 1300 on the layouts of commit 976f0bc and ``make power-gates-open`` on them (run record Release 1.2).
+The figures below come from the sign-off runs of grade 1300 on the layouts of commit 976f0bc and ``make power-gates-open`` on them (run record Release 1.2). The release run of grade 1300, from a clean clone of commit b279458, rebuilt the same layouts and gave the same figures.
 
 .. list-table::
    :header-rows: 1

@@ -103,3 +103,8 @@ top-bands,uncommitted,top routed and filled (extracted),5.6,0.0,7.1,0,0,2780.0,2
 2026-12-25-release-1.2,374a5eb,continuous integration in a clean clone (13 of 13 pass 1295 s on a loaded machine),,,,,,,,,,
 2026-12-25-release-1.2,976f0bc,drop at 1.25x all-gates-open at 1.3 GHz (sum VDD 1.777% VSS 1.698%; one grid 1.515% 1.694%; block 108.074 mW open),,,,,,,,,,
 2026-12-25-release-1.2,11e6e16,top whole sign-off grade 1200 on the layouts of 976f0bc (SIGNOFF PASS; 31 passed; record compared),47.5,0.0,6.8,0,0,2836.6,22189,,,
+2026-12-25-release-1.2,b279458,clean make signoff grade 1200 slice release sign-off (SIGNOFF PASS; 29 passed; 3.050 mW),129.7,0.0,13.0,0,0,2744.6,15067,187.7,,51.3
+2026-12-25-release-1.2,b279458,clean make signoff grade 1200 top release sign-off (SIGNOFF PASS; 31 passed; block 37.257 mW; 10 of 10 steps in 63.9 min),47.5,0.0,6.8,0,0,2836.6,22189,486.2,16.3,
+2026-12-25-release-1.2,b279458,clean make signoff grade 1300 slice release sign-off (SIGNOFF PASS; 29 passed; 3.306 mW),65.6,0.0,13.0,0,0,2744.6,15067,187.7,,51.3
+2026-12-25-release-1.2,b279458,clean make signoff grade 1300 top release sign-off (SIGNOFF PASS; 31 passed; block 40.375 mW; own cells 13.930 mW),15.8,0.0,6.8,0,0,2836.6,22189,486.2,16.3,
+2026-12-25-release-1.2,b279458,clean make signoff grade 1300 drop at 1.25x all-gates-open (sum VDD 1.777% VSS 1.698%; one grid 1.515% 1.694%; 14 of 14 steps in 101.3 min),,,,,,,,,,

@@ -287,7 +287,7 @@ With every clock gate open the slice draws 11.631 mW, the top's own cells 15.027
 
 Continuous integration passed 13 of 13 in a clean clone of commit e698521 with an empty HOME in 1,004 s.
 
-Continuous integration passed on the release commit b279458 in 847 s.
+Continuous integration passed on the release commit b279458 in 847 s, and 13 of 13 in a clean clone of commit 3bf887a, whose changes after b279458 are documents only, with an empty HOME in 720 s.
 
 The release runs of ``make signoff`` (section Release runs) gave SIGNOFF PASS in release mode at all four configurations, with every step passed: grade 1200 in 63.9 minutes and grade 1300 in 101.3 minutes.
 The whole run of ``vrf_top`` at grade 1200 on these layouts, made after its partial recorded run, gave SIGNOFF PASS with 31 checks passed, its figures within the record.

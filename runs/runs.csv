@@ -108,3 +108,4 @@ top-bands,uncommitted,top routed and filled (extracted),5.6,0.0,7.1,0,0,2780.0,2
 2026-12-25-release-1.2,b279458,clean make signoff grade 1300 slice release sign-off (SIGNOFF PASS; 29 passed; 3.306 mW),65.6,0.0,13.0,0,0,2744.6,15067,187.7,,51.3
 2026-12-25-release-1.2,b279458,clean make signoff grade 1300 top release sign-off (SIGNOFF PASS; 31 passed; block 40.375 mW; own cells 13.930 mW),15.8,0.0,6.8,0,0,2836.6,22189,486.2,16.3,
 2026-12-25-release-1.2,b279458,clean make signoff grade 1300 drop at 1.25x all-gates-open (sum VDD 1.777% VSS 1.698%; one grid 1.515% 1.694%; 14 of 14 steps in 101.3 min),,,,,,,,,,
+2026-12-25-release-1.2,3bf887a,continuous integration in a clean clone (13 of 13 pass 720 s),,,,,,,,,,

@@ -12,6 +12,7 @@ Release runs
 Each grade was released by its own run of ``make signoff`` (``tests/signoff.sh``) with ``SIGNOFF_GRADES`` set to that grade, in a clean clone of commit b279458 with an empty HOME, on 15 cores.
 Each run rebuilt both levels from their RTL to GDS, built the hand-off views, ran the sign-off command on both levels of its grade in release mode, and ran every check of the project's own.
 The runs followed each other, so that only one top sign-off was ever active.
+The grades were run one a run because the working-tree runs had put one grade at about 2.2 hours. Measured here, the two runs took 165 minutes together, so one run of both grades (``make signoff`` without ``SIGNOFF_GRADES``, one build for all four configurations) would probably fit one session as well; it has not been run from a clean checkout.
 
 .. list-table::
    :header-rows: 1

@@ -14,6 +14,7 @@ EQCHECK_WALL := 3600
 SIMULATE := tools/simulate.sh
 COUNT_INSTANCES := tools/count_instances.tcl
 ROUTED_REPAIR := tools/routed_repair.tcl
+HOLD_REPAIR := tools/hold_repair.tcl
 
 # kit
 PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7

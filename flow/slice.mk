@@ -326,6 +326,31 @@ $(SLICE_DIR)/4_2_repair.odb: $(SLICE_DIR)/4_2_repair.stamp
 
 repair-slice: $(SLICE_DIR)/4_2_repair.odb
 
+# hold cells of the routed slice by path class at FF, each input group its own
+.PHONY: hold-sources-slice
+hold-sources-slice: $(SLICE_DIR)/5_3_fill.odb flow/slice/hold_sources.tcl flow/hold/trace.tcl flow/hold/hold_sources.py
+	env $(SLICE_ENV) HOLD_LIBS="$(FF_LIBS)" SHIFT_SDC=$(SLICE_SHIFT_SDC) IN_DB=$(SLICE_DIR)/5_3_fill.odb PARASITICS=extracted \
+	  SIGNAL_LAYERS=$(SLICE_SIGNAL_LAYERS) CLOCK_LAYERS=$(SLICE_CLOCK_LAYERS) RCX_RULES=$(PLATFORM_DIR)/rcx_patterns.rules \
+	  HOLD_MARGIN=$(SLICE_HOLD_MARGIN) LISTED_SLACK=$(HOLD_LISTED_SLACK) OUT=$(SLICE_DIR)/hold_sources.tsv \
+	  $(PNR) $(PNR_FLAGS) flow/slice/hold_sources.tcl > $(SLICE_DIR)/hold_sources.log 2>&1 \
+	  || { tail -20 $(SLICE_DIR)/hold_sources.log; exit 1; }
+	python3 flow/hold/hold_sources.py $(SLICE_DIR)/hold_sources.tsv --stage repair=$(SLICE_DIR)/4_2_repair.def \
+	  --stage grt=$(SLICE_DIR)/5_1_grt.def --stage route=$(SLICE_DIR)/5_2_route.def > $(SLICE_DIR)/hold_sources.txt
+	python3 flow/hold/hold_sources.py $(SLICE_DIR)/hold_sources.tsv --split --margin $(SLICE_HOLD_MARGIN) \
+	  > $(SLICE_DIR)/hold_split.txt
+	cat $(SLICE_DIR)/hold_sources.txt $(SLICE_DIR)/hold_split.txt
+
+# the routed slice timed again with the repair's own estimates
+.PHONY: hold-estimates-slice
+hold-estimates-slice: $(SLICE_DIR)/5_3_fill.odb flow/slice/hold_sources.tcl flow/hold/trace.tcl
+	for parasitics in placement global_routing; do \
+	  env $(SLICE_ENV) HOLD_LIBS="$(FF_LIBS)" SHIFT_SDC=$(SLICE_SHIFT_SDC) IN_DB=$(SLICE_DIR)/5_3_fill.odb PARASITICS=$$parasitics \
+	    SIGNAL_LAYERS=$(SLICE_SIGNAL_LAYERS) CLOCK_LAYERS=$(SLICE_CLOCK_LAYERS) CLOCK_WIRE_LAYER=$(SLICE_CLOCK_WIRE_LAYER) \
+	    HOLD_MARGIN=$(SLICE_HOLD_MARGIN) LISTED_SLACK=$(HOLD_LISTED_SLACK) OUT=$(SLICE_DIR)/hold_sources.$$parasitics.tsv \
+	    $(PNR) $(PNR_FLAGS) flow/slice/hold_sources.tcl > $(SLICE_DIR)/hold_sources.$$parasitics.log 2>&1 \
+	    || { tail -20 $(SLICE_DIR)/hold_sources.$$parasitics.log; exit 1; }; \
+	done
+
 # global route
 $(SLICE_DIR)/5_1_grt.stamp: $(SLICE_DIR)/4_2_repair.odb FORCE
 	@$(STAMP) $@ $< $(SLICE_SDC) $(SLICE_SETUP) flow/slice/grt.tcl "$(FF_LIBS)" \

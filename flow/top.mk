@@ -62,7 +62,7 @@ TOP_ENV = DESIGN=vrf_top FLOW_DIR=flow/top OUT_DIR=$(TOP_DIR) \
 
 TOP_SETUP := flow/top/setup.tcl
 
-.PHONY: floorplan-top place-top picture-top picture-route-top ir-top check-floorplan-top check-floorplan-fault-top cts-top hold-sources-top repair-top grt-top route-top antenna-top fill-top flat-top flat-classes slice-input-arrivals gds-top-alone gds-top
+.PHONY: hold-estimates-top flat-endpoints floorplan-top place-top picture-top picture-route-top ir-top check-floorplan-top check-floorplan-fault-top cts-top hold-sources-top repair-top grt-top route-top antenna-top fill-top flat-top flat-classes slice-input-arrivals gds-top-alone gds-top
 
 # floorplan, power grid, pins and scan flops
 $(TOP_DIR)/2_1_floorplan.stamp: $(TOP_NETLIST) FORCE
@@ -203,14 +203,27 @@ $(TOP_DIR)/4_1_cts.odb: $(TOP_DIR)/4_1_cts.stamp
 cts-top: $(TOP_DIR)/4_1_cts.odb
 
 # hold cells of the routed top by path class, with the clock arrivals and
-# data delays of each class at FF
-hold-sources-top: $(TOP_DIR)/5_3_fill.odb flow/top/hold_sources.tcl flow/top/hold_sources.py
+# data delays of each class at FF, and each class's shortfall in its parts
+TOP_HOLD_INPUT_CLASSES := west_port,scan_input,reset,scan_enable
+HOLD_LISTED_SLACK := 60
+hold-sources-top: $(TOP_DIR)/5_3_fill.odb flow/top/hold_sources.tcl flow/hold/trace.tcl flow/hold/hold_sources.py
 	env $(TOP_REPAIR_ENV) IN_DB=$(TOP_DIR)/5_3_fill.odb PARASITICS=extracted RCX_RULES=$(PLATFORM_DIR)/rcx_patterns.rules \
-	  OUT=$(TOP_DIR)/hold_sources.tsv $(PNR) $(PNR_FLAGS) flow/top/hold_sources.tcl > $(TOP_DIR)/hold_sources.log 2>&1 \
+	  LISTED_SLACK=$(HOLD_LISTED_SLACK) OUT=$(TOP_DIR)/hold_sources.tsv $(PNR) $(PNR_FLAGS) flow/top/hold_sources.tcl > $(TOP_DIR)/hold_sources.log 2>&1 \
 	  || { tail -20 $(TOP_DIR)/hold_sources.log; exit 1; }
-	python3 flow/top/hold_sources.py $(TOP_DIR)/hold_sources.tsv --stage repair=$(TOP_DIR)/4_2_repair.def \
+	python3 flow/hold/hold_sources.py $(TOP_DIR)/hold_sources.tsv --stage repair=$(TOP_DIR)/4_2_repair.def \
 	  --stage grt=$(TOP_DIR)/5_1_grt.def --stage route=$(TOP_DIR)/5_2_route.def > $(TOP_DIR)/hold_sources.txt
-	cat $(TOP_DIR)/hold_sources.txt
+	python3 flow/hold/hold_sources.py $(TOP_DIR)/hold_sources.tsv --split --margin $(TOP_HOLD_MARGIN) \
+	  --input-margin $(TOP_INPUT_HOLD_MARGIN) --input-classes $(TOP_HOLD_INPUT_CLASSES) > $(TOP_DIR)/hold_split.txt
+	cat $(TOP_DIR)/hold_sources.txt $(TOP_DIR)/hold_split.txt
+
+# the routed top timed again with the repair's own estimates, placement and
+# global route, to set the margins of the stages before routing
+hold-estimates-top: $(TOP_DIR)/5_3_fill.odb flow/top/hold_sources.tcl flow/hold/trace.tcl
+	for parasitics in placement global_routing; do \
+	  env $(TOP_REPAIR_ENV) IN_DB=$(TOP_DIR)/5_3_fill.odb PARASITICS=$$parasitics LISTED_SLACK=$(HOLD_LISTED_SLACK) \
+	    OUT=$(TOP_DIR)/hold_sources.$$parasitics.tsv $(PNR) $(PNR_FLAGS) flow/top/hold_sources.tcl \
+	    > $(TOP_DIR)/hold_sources.$$parasitics.log 2>&1 || { tail -20 $(TOP_DIR)/hold_sources.$$parasitics.log; exit 1; }; \
+	done
 
 # timing repair after the tree: setup and hold in both modes, with the slow
 # and fast corners loaded together
@@ -344,6 +357,14 @@ flat-classes: $(TOP_FLAT)/vrf_slice.spef $(TOP_FLAT)/vrf_top.spef flow/top/flat_
 	  $(PYTHON_EXE) flow/top/flat_classes.py $(FLAT_CLASSES)/$$grade > $(FLAT_CLASSES)/$$grade/classes.txt || exit 1; \
 	done
 	cat $(FLAT_CLASSES)/*/classes.txt
+
+# every early endpoint under the listed slack in flat timing at FF
+flat-endpoints: FLAT_RUNS := func.ff shift.ff
+flat-endpoints: FLAT_GRADES := 1300
+flat-endpoints: export LISTED_SLACK := $(HOLD_LISTED_SLACK)
+flat-endpoints: $(TOP_FLAT)/vrf_slice.spef $(TOP_FLAT)/vrf_top.spef flow/top/flat_endpoints.tcl flow/top/flat_load.tcl
+	$(call flat_sessions,flow/top/flat_endpoints.tcl,$(TOP_FLAT)/endpoints)
+	wc -l $(TOP_FLAT)/endpoints/1300/endpoints.*.tsv
 
 # earliest arrival at each group of slice inputs at FF, against which the
 # slices' minimum input budgets are judged

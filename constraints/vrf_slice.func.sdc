@@ -34,19 +34,29 @@ if {![info exists ::env(TIMING_VIEWS)]} {
 
 set clock_edge [at_mean_arrival clk]
 
+# Minimum input delays are raised only on inputs that the parent drives from
+# its own registers, to the earliest arrival over the eight placements in the
+# top at FF, counted from the mean early clock arrival at that slice's
+# registers, less 15 ps (make slice-input-arrivals). The shift constraints
+# take the same figures. The chain pins come from the parent's own pins and
+# keep 0 ps.
+
 # spine edge, inputs
 # Read addresses, execute control and injections come from the decode registers at
 # the west end and cross up to 380 um of spine, about 460 ps of the cycle.
 set_input_delay {*}$clock_edge -max 460 [get_ports {rd?_en rd?_addr* ex_* inj_*}]
-set_input_delay {*}$clock_edge -min 0 [get_ports {rd?_en rd?_addr* ex_* inj_*}]
+set_input_delay {*}$clock_edge -min 40 [get_ports rd?_en]
+set_input_delay {*}$clock_edge -min 35 [get_ports rd?_addr*]
+set_input_delay {*}$clock_edge -min 37 [get_ports ex_*]
+set_input_delay {*}$clock_edge -min 65 [get_ports inj_*]
 
 # The reset comes from the column register in the channel beside the slice.
 set_input_delay {*}$clock_edge -max 250 [get_ports rst]
-set_input_delay {*}$clock_edge -min 0 [get_ports rst]
+set_input_delay {*}$clock_edge -min 42 [get_ports rst]
 
 # The permute result comes from the select registers in the spine beside the slice.
 set_input_delay {*}$clock_edge -max 200 [get_ports xbar_data*]
-set_input_delay {*}$clock_edge -min 0 [get_ports xbar_data*]
+set_input_delay {*}$clock_edge -min 29 [get_ports xbar_data*]
 
 # spine edge, outputs
 # R0 and R1 elements are captured at X1 in the spine beside the slice.
@@ -60,7 +70,7 @@ set_output_delay {*}$clock_edge -min 0 [get_ports chk_*]
 # outer edge
 # Load lanes run along the outer strip from the west input registers, as long as the D path.
 set_input_delay {*}$clock_edge -max 460 [get_ports ld_*]
-set_input_delay {*}$clock_edge -min 0 [get_ports ld_*]
+set_input_delay {*}$clock_edge -min 32 [get_ports ld_*]
 
 # Store lanes run along the outer strip to the east store registers.
 set_output_delay {*}$clock_edge -max 460 [get_ports st_data*]

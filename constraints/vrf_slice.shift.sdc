@@ -28,6 +28,16 @@ if {![info exists ::env(TIMING_VIEWS)]} {
 set clock_edge [at_mean_arrival clk]
 set inputs [get_ports {rst rd?_en rd?_addr* ex_* inj_* xbar_data* ld_* scan_en scan_in*}]
 set_input_delay {*}$clock_edge -max 4000 $inputs
-set_input_delay {*}$clock_edge -min 0 $inputs
+set_input_delay {*}$clock_edge -min 0 [get_ports {scan_en scan_in*}]
+
+# the parent's registers drive the other inputs in shift as in functional mode
+set_input_delay {*}$clock_edge -min 40 [get_ports rd?_en]
+set_input_delay {*}$clock_edge -min 35 [get_ports rd?_addr*]
+set_input_delay {*}$clock_edge -min 37 [get_ports ex_*]
+set_input_delay {*}$clock_edge -min 65 [get_ports inj_*]
+set_input_delay {*}$clock_edge -min 32 [get_ports ld_*]
+set_input_delay {*}$clock_edge -min 42 [get_ports rst]
+set_input_delay {*}$clock_edge -min 29 [get_ports xbar_data*]
+
 set_output_delay {*}$clock_edge -max 4000 [all_outputs]
 set_output_delay {*}$clock_edge -min 0 [all_outputs]

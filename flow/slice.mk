@@ -302,16 +302,21 @@ slice-tree-cores-fault: $(SLICE_TREE_COUNTS) flow/slice/tree_size.py flow/slice/
 # The setup margin covers what flat timing loses inside the slice: at
 # 769.2 ps release 1.1's slice met its own sign-off by 1.6 ps and missed by
 # 7.1 ps in the flat top (record Release 1.1 at 769.2 ps).
+# The hold margin covers what sign-off and flat timing read below the
+# flow's routed figure (at most 2.6 ps on release 1.2), the 5 ps that sign-off
+# reads either side of the flow, and what the global-route estimate reads
+# above the routed figure (2.5 ps for 95% of the endpoints), for every class
+# alike (record Hold trace of release 1.2).
 SLICE_SETUP_MARGIN := 20
-SLICE_HOLD_MARGIN := 15
+SLICE_HOLD_MARGIN := 10
 SLICE_SLEW_MARGIN := 10
 SLICE_CAP_MARGIN := 10
 SLICE_REPAIR_ENV = $(SLICE_ENV) FAST_LIBS="$(FF_LIBS)" SIGNAL_LAYERS=$(SLICE_SIGNAL_LAYERS) CLOCK_LAYERS=$(SLICE_CLOCK_LAYERS) \
   CLOCK_WIRE_LAYER=$(SLICE_CLOCK_WIRE_LAYER) SETUP_MARGIN=$(SLICE_SETUP_MARGIN) HOLD_MARGIN=$(SLICE_HOLD_MARGIN) \
-  SLEW_MARGIN=$(SLICE_SLEW_MARGIN) CAP_MARGIN=$(SLICE_CAP_MARGIN)
+  SLEW_MARGIN=$(SLICE_SLEW_MARGIN) CAP_MARGIN=$(SLICE_CAP_MARGIN) HOLD_REPAIR=$(HOLD_REPAIR)
 
 $(SLICE_DIR)/4_2_repair.stamp: $(SLICE_DIR)/4_1_cts.odb FORCE
-	@$(STAMP) $@ $< $(SLICE_SDC) $(SLICE_SHIFT_SDC) $(SLICE_SETUP) flow/slice/repair.tcl "$(FF_LIBS)" \
+	@$(STAMP) $@ $< $(SLICE_SDC) $(SLICE_SHIFT_SDC) $(SLICE_SETUP) flow/slice/repair.tcl $(HOLD_REPAIR) "$(FF_LIBS)" \
 	  $(SLICE_SETUP_MARGIN) $(SLICE_HOLD_MARGIN) $(SLICE_SLEW_MARGIN) $(SLICE_CAP_MARGIN) $(SLICE_CLOCK_WIRE_LAYER)
 
 $(SLICE_DIR)/4_2_repair.odb: $(SLICE_DIR)/4_2_repair.stamp
@@ -353,7 +358,7 @@ hold-estimates-slice: $(SLICE_DIR)/5_3_fill.odb flow/slice/hold_sources.tcl flow
 
 # global route
 $(SLICE_DIR)/5_1_grt.stamp: $(SLICE_DIR)/4_2_repair.odb FORCE
-	@$(STAMP) $@ $< $(SLICE_SDC) $(SLICE_SETUP) flow/slice/grt.tcl "$(FF_LIBS)" \
+	@$(STAMP) $@ $< $(SLICE_SDC) $(SLICE_SETUP) flow/slice/grt.tcl $(HOLD_REPAIR) "$(FF_LIBS)" \
 	  $(SLICE_SETUP_MARGIN) $(SLICE_HOLD_MARGIN) $(SLICE_SIGNAL_LAYERS) $(SLICE_CLOCK_LAYERS)
 
 $(SLICE_DIR)/5_1_grt.odb: $(SLICE_DIR)/5_1_grt.stamp

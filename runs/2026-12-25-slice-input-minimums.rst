@@ -74,6 +74,14 @@ A minimum above 0 ps in the shift constraints therefore fails the slice's ``sdc`
 The minimum budgets were therefore not raised, and the 1,888 hold cells stay.
 The plan's lever needs a shift entry in the slice's locked limits that allows a minimum above 0 ps on the inputs that the top drives.
 
+Correction
+----------
+
+The section above is wrong about where the ``*`` entry lies.
+The locked limits of ``vrf_slice`` and ``vrf_slice_1300`` hold no port entry at all.
+The ``*`` entry of the shift mode with ``input_ns = [0.0, 4.0]``, and the functional entries with a first figure of 0.0, are in the slice's own configuration, which the project sets, so nothing locked barred raised minimums.
+The error was found by reading both limits files for release 1.3, and the minimums are raised there (record Hold trace of release 1.2, record Release 1.3).
+
 Delay cells
 -----------
 

@@ -14,7 +14,7 @@ global_route -congestion_report_file $out/5_1_grt.congestion.rpt -verbose
 estimate_parasitics -global_routing
 global_route -start_incremental
 repair_timing -setup -setup_margin $::env(SETUP_MARGIN)
-repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
+source $::env(HOLD_REPAIR)
 detailed_placement
 global_route -end_incremental -congestion_report_file $out/5_1_grt.congestion_incremental.rpt
 

@@ -18,7 +18,7 @@ repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN)
 if {$::env(REPAIR_SETUP)} {
   repair_timing -setup -setup_margin $::env(SETUP_MARGIN)
 }
-repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
+source $::env(HOLD_REPAIR)
 
 detailed_placement
 check_placement -verbose

@@ -208,12 +208,13 @@ TOP_HOLD_INPUT_CLASSES := west_port,scan_input,reset,scan_enable
 HOLD_LISTED_SLACK := 60
 hold-sources-top: $(TOP_DIR)/5_3_fill.odb flow/top/hold_sources.tcl flow/hold/trace.tcl flow/hold/hold_sources.py
 	env $(TOP_REPAIR_ENV) IN_DB=$(TOP_DIR)/5_3_fill.odb PARASITICS=extracted RCX_RULES=$(PLATFORM_DIR)/rcx_patterns.rules \
+	  INPUT_HOLD_MARGIN=$(TOP_INPUT_HOLD_MARGIN_ROUTED) \
 	  LISTED_SLACK=$(HOLD_LISTED_SLACK) OUT=$(TOP_DIR)/hold_sources.tsv $(PNR) $(PNR_FLAGS) flow/top/hold_sources.tcl > $(TOP_DIR)/hold_sources.log 2>&1 \
 	  || { tail -20 $(TOP_DIR)/hold_sources.log; exit 1; }
 	python3 flow/hold/hold_sources.py $(TOP_DIR)/hold_sources.tsv --stage repair=$(TOP_DIR)/4_2_repair.def \
 	  --stage grt=$(TOP_DIR)/5_1_grt.def --stage route=$(TOP_DIR)/5_2_route.def > $(TOP_DIR)/hold_sources.txt
-	python3 flow/hold/hold_sources.py $(TOP_DIR)/hold_sources.tsv --split --margin $(TOP_HOLD_MARGIN) \
-	  --input-margin $(TOP_INPUT_HOLD_MARGIN) --input-classes $(TOP_HOLD_INPUT_CLASSES) > $(TOP_DIR)/hold_split.txt
+	python3 flow/hold/hold_sources.py $(TOP_DIR)/hold_sources.tsv --split --margin $(TOP_ROUTED_HOLD_MARGIN) \
+	  --input-margin $(TOP_INPUT_HOLD_MARGIN_ROUTED) --input-classes $(TOP_HOLD_INPUT_CLASSES) > $(TOP_DIR)/hold_split.txt
 	cat $(TOP_DIR)/hold_sources.txt $(TOP_DIR)/hold_split.txt
 
 # the routed top timed again with the repair's own estimates, placement and
@@ -221,26 +222,41 @@ hold-sources-top: $(TOP_DIR)/5_3_fill.odb flow/top/hold_sources.tcl flow/hold/tr
 hold-estimates-top: $(TOP_DIR)/5_3_fill.odb flow/top/hold_sources.tcl flow/hold/trace.tcl
 	for parasitics in placement global_routing; do \
 	  env $(TOP_REPAIR_ENV) IN_DB=$(TOP_DIR)/5_3_fill.odb PARASITICS=$$parasitics LISTED_SLACK=$(HOLD_LISTED_SLACK) \
+	    INPUT_HOLD_MARGIN=$(TOP_INPUT_HOLD_MARGIN_ROUTED) \
 	    OUT=$(TOP_DIR)/hold_sources.$$parasitics.tsv $(PNR) $(PNR_FLAGS) flow/top/hold_sources.tcl \
 	    > $(TOP_DIR)/hold_sources.$$parasitics.log 2>&1 || { tail -20 $(TOP_DIR)/hold_sources.$$parasitics.log; exit 1; }; \
 	done
 
 # timing repair after the tree: setup and hold in both modes, with the slow
 # and fast corners loaded together
+# Hold margins go by path class (record Hold trace of release 1.2). The
+# inputs that the top's port budgets time (the west ports, the core chain
+# inputs, and in shift the reset and the scan enable) end routed at 7 ps:
+# sign-off and flat timing read them at most 1.8 ps below the flow's routed
+# figure, and sign-off reads up to 5 ps either side of the flow. The stages
+# before routing aim at the same 7 ps. Their estimates read these inputs
+# from 2.6 ps below to 7.1 ps above the routed figure, and the routed repair
+# tops up a chain that routing leaves short, with a buffer or two, where
+# padding for the estimate would leave every chain longer. The other classes
+# keep 5 ps before routing and 3 ps routed, against at most 2.6 ps between
+# the flow and sign-off. Each input margin comes on top of the stage's hold
+# margin.
 TOP_SETUP_MARGIN := 10
 TOP_HOLD_MARGIN := 5
-TOP_INPUT_HOLD_MARGIN := 15
+TOP_INPUT_HOLD_MARGIN_PLACED := 2
+TOP_INPUT_HOLD_MARGIN_GLOBAL := 2
+TOP_INPUT_HOLD_MARGIN_ROUTED := 4
 TOP_REPAIR_ENV = $(TOP_ENV) FAST_LIBS="$(FF_LIBS) $(TOP_SLICE_LIB_FF)" SHIFT_SDC=$(TOP_SHIFT_SDC) \
   SIGNAL_LAYERS=$(TOP_SIGNAL_LAYERS) CLOCK_LAYERS=$(TOP_CLOCK_LAYERS) CLOCK_WIRE_LAYER=$(TOP_CLOCK_WIRE_LAYER) \
-  SETUP_MARGIN=$(TOP_SETUP_MARGIN) HOLD_MARGIN=$(TOP_HOLD_MARGIN) INPUT_HOLD_MARGIN=$(TOP_INPUT_HOLD_MARGIN)
+  SETUP_MARGIN=$(TOP_SETUP_MARGIN) HOLD_MARGIN=$(TOP_HOLD_MARGIN) HOLD_REPAIR=$(HOLD_REPAIR)
 
 $(TOP_DIR)/4_2_repair.stamp: $(TOP_DIR)/4_1_cts.odb FORCE
-	@$(STAMP) $@ $< $(TOP_SDC) $(TOP_SHIFT_SDC) $(TOP_SLICE_LIB_FF) $(TOP_SETUP) flow/top/repair.tcl "$(FF_LIBS)" \
-	  $(TOP_SETUP_MARGIN) $(TOP_HOLD_MARGIN) $(TOP_INPUT_HOLD_MARGIN) $(TOP_CLOCK_WIRE_LAYER)
+	@$(STAMP) $@ $< $(TOP_SDC) $(TOP_SHIFT_SDC) $(TOP_SLICE_LIB_FF) $(TOP_SETUP) flow/top/repair.tcl $(HOLD_REPAIR) "$(FF_LIBS)" \
+	  $(TOP_SETUP_MARGIN) $(TOP_HOLD_MARGIN) $(TOP_INPUT_HOLD_MARGIN_PLACED) $(TOP_CLOCK_WIRE_LAYER)
 
 $(TOP_DIR)/4_2_repair.odb: $(TOP_DIR)/4_2_repair.stamp
 	rm -f $@
-	env $(TOP_REPAIR_ENV) IN_DB=$(TOP_DIR)/4_1_cts.odb \
+	env $(TOP_REPAIR_ENV) IN_DB=$(TOP_DIR)/4_1_cts.odb INPUT_HOLD_MARGIN=$(TOP_INPUT_HOLD_MARGIN_PLACED) \
 	  $(PNR) $(PNR_FLAGS) flow/top/repair.tcl > $(TOP_DIR)/4_2_repair.log 2>&1 \
 	  || { tail -20 $(TOP_DIR)/4_2_repair.log; exit 1; }
 	$(call top_judge,4_2_repair,placement)
@@ -249,12 +265,12 @@ repair-top: $(TOP_DIR)/4_2_repair.odb
 
 # global route, with repair on the routes
 $(TOP_DIR)/5_1_grt.stamp: $(TOP_DIR)/4_2_repair.odb FORCE
-	@$(STAMP) $@ $< $(TOP_SDC) $(TOP_SHIFT_SDC) $(TOP_SETUP) flow/top/grt.tcl "$(FF_LIBS)" \
-	  $(TOP_SETUP_MARGIN) $(TOP_HOLD_MARGIN) $(TOP_INPUT_HOLD_MARGIN) $(TOP_SIGNAL_LAYERS) $(TOP_CLOCK_LAYERS)
+	@$(STAMP) $@ $< $(TOP_SDC) $(TOP_SHIFT_SDC) $(TOP_SETUP) flow/top/grt.tcl $(HOLD_REPAIR) "$(FF_LIBS)" \
+	  $(TOP_SETUP_MARGIN) $(TOP_HOLD_MARGIN) $(TOP_INPUT_HOLD_MARGIN_GLOBAL) $(TOP_SIGNAL_LAYERS) $(TOP_CLOCK_LAYERS)
 
 $(TOP_DIR)/5_1_grt.odb: $(TOP_DIR)/5_1_grt.stamp
 	rm -f $@
-	env $(TOP_REPAIR_ENV) IN_DB=$(TOP_DIR)/4_2_repair.odb \
+	env $(TOP_REPAIR_ENV) IN_DB=$(TOP_DIR)/4_2_repair.odb INPUT_HOLD_MARGIN=$(TOP_INPUT_HOLD_MARGIN_GLOBAL) \
 	  $(PNR) $(PNR_FLAGS) flow/top/grt.tcl > $(TOP_DIR)/5_1_grt.log 2>&1 \
 	  || { tail -20 $(TOP_DIR)/5_1_grt.log; exit 1; }
 	$(call top_judge,5_1_grt,global)
@@ -270,11 +286,11 @@ TOP_ROUTED_HOLD_MARGIN := 3
 
 $(TOP_DIR)/5_2_route.stamp: $(TOP_DIR)/5_1_grt.odb FORCE
 	@$(STAMP) $@ $< $(TOP_SDC) $(TOP_SHIFT_SDC) $(TOP_SETUP) flow/top/route.tcl $(ROUTED_REPAIR) $(TOP_SIGNAL_LAYERS) $(TOP_CLOCK_LAYERS) \
-	  $(TOP_ROUTED_SETUP_MARGIN) $(TOP_ROUTED_HOLD_MARGIN) $(TOP_INPUT_HOLD_MARGIN)
+	  $(TOP_ROUTED_SETUP_MARGIN) $(TOP_ROUTED_HOLD_MARGIN) $(TOP_INPUT_HOLD_MARGIN_ROUTED)
 
 $(TOP_DIR)/5_2_route.odb: $(TOP_DIR)/5_2_route.stamp
 	rm -f $@
-	env $(TOP_REPAIR_ENV) IN_DB=$(TOP_DIR)/5_1_grt.odb RCX_RULES=$(PLATFORM_DIR)/rcx_patterns.rules \
+	env $(TOP_REPAIR_ENV) IN_DB=$(TOP_DIR)/5_1_grt.odb RCX_RULES=$(PLATFORM_DIR)/rcx_patterns.rules INPUT_HOLD_MARGIN=$(TOP_INPUT_HOLD_MARGIN_ROUTED) \
 	  ROUTED_SETUP_MARGIN=$(TOP_ROUTED_SETUP_MARGIN) ROUTED_HOLD_MARGIN=$(TOP_ROUTED_HOLD_MARGIN) ROUTED_REPAIR=$(ROUTED_REPAIR) \
 	  $(PNR) $(PNR_FLAGS) flow/top/route.tcl > $(TOP_DIR)/5_2_route.log 2>&1 \
 	  || { tail -20 $(TOP_DIR)/5_2_route.log; exit 1; }

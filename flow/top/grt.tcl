@@ -19,7 +19,7 @@ global_route -start_incremental
 # it once took 6,226 buffers to lift four ends that met at +0.6 ps to the
 # margin, and the routed repair still buffers what stays short.
 repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -skip_buffering
-repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
+source $::env(HOLD_REPAIR)
 detailed_placement
 global_route -end_incremental -congestion_report_file $out/5_1_grt.congestion_incremental.rpt
 

@@ -16,7 +16,7 @@ read_repair_scenes
 
 # Setup binds at SS in func and hold at FF in both modes.
 repair_timing -setup -setup_margin $::env(SETUP_MARGIN)
-repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
+source $::env(HOLD_REPAIR)
 
 detailed_placement
 check_placement -verbose

@@ -87,10 +87,9 @@ proc read_scenes {} {
   read_constraints $::env(SHIFT_SDC)
 }
 
-# The flat view of both levels counts the slices' registers into the mean
-# clock arrival, which then lies up to 11 ps ahead of the top's own mean at
-# SS, so repair holds the core inputs against an edge INPUT_HOLD_MARGIN
-# earlier than the constraints give.
+# Repair holds the inputs that the port budgets time against an edge
+# INPUT_HOLD_MARGIN earlier than the constraints give, a margin of their own
+# for each stage (flow/top.mk).
 proc read_repair_scenes {} {
   read_scenes
   set margin [expr {-1.0 * $::env(INPUT_HOLD_MARGIN)}]

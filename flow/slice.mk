@@ -102,7 +102,7 @@ $(SLICE_DIR)/2_4_scan.stamp: $(SLICE_DIR)/2_3_pins.odb FORCE
 	@$(STAMP) $@ $< $(SLICE_SETUP) flow/slice/scan.tcl "$(SLICE_SCAN_EXCLUDE)"
 
 $(SLICE_DIR)/3_place.stamp: $(SLICE_DIR)/2_4_scan.odb FORCE
-	@$(STAMP) $@ $< $(SLICE_SDC) $(SLICE_SHIFT_SDC) $(SLICE_SETUP) flow/slice/place.tcl flow/slice/stitch.tcl flow/slice/constraints.tcl \
+	@$(STAMP) $@ $< $(SLICE_SDC) $(SLICE_SHIFT_SDC) $(SLICE_SETUP) flow/slice/place.tcl "$(SLICE_DONT_USE)" flow/slice/stitch.tcl flow/slice/constraints.tcl \
 	  flow/slice/regfile_place.tcl $(SLICE_SCAN_COLUMN) $(SLICE_PLACE_DENSITY) $(SLICE_SIGNAL_LAYERS) $(SLICE_CLOCK_LAYERS) \
 	  $(SLICE_REGFILE_ENV)
 
@@ -231,7 +231,7 @@ SLICE_CLOCK_MAX_SKEW := 20
 SLICE_CLOCK_CLUSTER := 10 60
 
 $(SLICE_DIR)/4_1_cts.stamp: $(SLICE_DIR)/3_place.odb FORCE
-	@$(STAMP) $@ $< $(SLICE_SDC) $(SLICE_SETUP) flow/slice/cts.tcl "$(SLICE_CLOCK_BUFFERS)" $(SLICE_CLOCK_ROOT) \
+	@$(STAMP) $@ $< $(SLICE_SDC) $(SLICE_SETUP) flow/slice/cts.tcl "$(SLICE_DONT_USE)" "$(SLICE_CLOCK_BUFFERS)" $(SLICE_CLOCK_ROOT) \
 	  $(SLICE_CLOCK_WIRE_LAYER) $(SLICE_CLOCK_MAX_SKEW) "$(SLICE_CLOCK_CLUSTER)" $(SLICE_SIGNAL_LAYERS) $(SLICE_CLOCK_LAYERS)
 
 $(SLICE_DIR)/4_1_cts.odb: $(SLICE_DIR)/4_1_cts.stamp
@@ -316,7 +316,7 @@ SLICE_REPAIR_ENV = $(SLICE_ENV) FAST_LIBS="$(FF_LIBS)" SIGNAL_LAYERS=$(SLICE_SIG
   SLEW_MARGIN=$(SLICE_SLEW_MARGIN) CAP_MARGIN=$(SLICE_CAP_MARGIN) HOLD_REPAIR=$(HOLD_REPAIR)
 
 $(SLICE_DIR)/4_2_repair.stamp: $(SLICE_DIR)/4_1_cts.odb FORCE
-	@$(STAMP) $@ $< $(SLICE_SDC) $(SLICE_SHIFT_SDC) $(SLICE_SETUP) flow/slice/repair.tcl $(HOLD_REPAIR) "$(FF_LIBS)" \
+	@$(STAMP) $@ $< $(SLICE_SDC) $(SLICE_SHIFT_SDC) $(SLICE_SETUP) flow/slice/repair.tcl "$(SLICE_DONT_USE)" $(HOLD_REPAIR) "$(FF_LIBS)" \
 	  $(SLICE_SETUP_MARGIN) $(SLICE_HOLD_MARGIN) $(SLICE_SLEW_MARGIN) $(SLICE_CAP_MARGIN) $(SLICE_CLOCK_WIRE_LAYER)
 
 $(SLICE_DIR)/4_2_repair.odb: $(SLICE_DIR)/4_2_repair.stamp
@@ -358,7 +358,7 @@ hold-estimates-slice: $(SLICE_DIR)/5_3_fill.odb flow/slice/hold_sources.tcl flow
 
 # global route
 $(SLICE_DIR)/5_1_grt.stamp: $(SLICE_DIR)/4_2_repair.odb FORCE
-	@$(STAMP) $@ $< $(SLICE_SDC) $(SLICE_SETUP) flow/slice/grt.tcl $(HOLD_REPAIR) "$(FF_LIBS)" \
+	@$(STAMP) $@ $< $(SLICE_SDC) $(SLICE_SETUP) flow/slice/grt.tcl "$(SLICE_DONT_USE)" $(HOLD_REPAIR) "$(FF_LIBS)" \
 	  $(SLICE_SETUP_MARGIN) $(SLICE_HOLD_MARGIN) $(SLICE_SIGNAL_LAYERS) $(SLICE_CLOCK_LAYERS)
 
 $(SLICE_DIR)/5_1_grt.odb: $(SLICE_DIR)/5_1_grt.stamp
@@ -372,7 +372,7 @@ grt-slice: $(SLICE_DIR)/5_1_grt.odb
 
 # detailed route
 $(SLICE_DIR)/5_2_route.stamp: $(SLICE_DIR)/5_1_grt.odb FORCE
-	@$(STAMP) $@ $< $(SLICE_SDC) $(SLICE_SETUP) flow/slice/route.tcl $(SLICE_SIGNAL_LAYERS) $(SLICE_CLOCK_LAYERS)
+	@$(STAMP) $@ $< $(SLICE_SDC) $(SLICE_SETUP) flow/slice/route.tcl "$(SLICE_DONT_USE)" $(SLICE_SIGNAL_LAYERS) $(SLICE_CLOCK_LAYERS)
 
 $(SLICE_DIR)/5_2_route.odb: $(SLICE_DIR)/5_2_route.stamp
 	rm -f $@

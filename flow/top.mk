@@ -114,7 +114,7 @@ floorplan-top: $(TOP_DIR)/2_4_scan.odb
 
 # placement
 $(TOP_DIR)/3_place.stamp: $(TOP_DIR)/2_4_scan.odb FORCE
-	@$(STAMP) $@ $< $(TOP_SDC) $(TOP_SHIFT_SDC) $(TOP_SLICE_LIB) $(TOP_SETUP) flow/top/place.tcl flow/top/stitch.tcl \
+	@$(STAMP) $@ $< $(TOP_SDC) $(TOP_SHIFT_SDC) $(TOP_SLICE_LIB) $(TOP_SETUP) flow/top/place.tcl "$(TOP_DONT_USE)" flow/top/stitch.tcl \
 	  $(TOP_PLACE_DENSITY) $(TOP_SIGNAL_LAYERS) $(TOP_CLOCK_LAYERS) $(TOP_SCAN_COLUMN) $(TOP_LOCKUP_CELL)
 
 $(TOP_DIR)/3_place.odb: $(TOP_DIR)/3_place.stamp
@@ -185,7 +185,7 @@ TOP_PORT_GATE_GAP := 30
 TOP_CLOCK_CLUSTER := 30 80
 
 $(TOP_DIR)/4_1_cts.stamp: $(TOP_DIR)/3_place.odb FORCE
-	@$(STAMP) $@ $< $(TOP_SDC) $(TOP_SLICE_LIB) $(TOP_SETUP) flow/top/cts.tcl "$(TOP_CLOCK_BUFFERS)" $(TOP_CLOCK_ROOT) \
+	@$(STAMP) $@ $< $(TOP_SDC) $(TOP_SLICE_LIB) $(TOP_SETUP) flow/top/cts.tcl "$(TOP_DONT_USE)" "$(TOP_CLOCK_BUFFERS)" $(TOP_CLOCK_ROOT) \
 	  $(TOP_CLOCK_DELAY_CELL) $(TOP_CLOCK_WIRE_LAYER) $(TOP_CLOCK_MAX_SKEW) $(TOP_TRUNK_STEP) $(TOP_BAR_CLEARANCE) \
 	  $(TOP_CLOCK_PORT_LEAD) $(TOP_PORT_GATE_GAP) "$(TOP_CLOCK_CLUSTER)" $(TOP_SIGNAL_LAYERS) $(TOP_CLOCK_LAYERS)
 
@@ -251,7 +251,7 @@ TOP_REPAIR_ENV = $(TOP_ENV) FAST_LIBS="$(FF_LIBS) $(TOP_SLICE_LIB_FF)" SHIFT_SDC
   SETUP_MARGIN=$(TOP_SETUP_MARGIN) HOLD_MARGIN=$(TOP_HOLD_MARGIN) HOLD_REPAIR=$(HOLD_REPAIR)
 
 $(TOP_DIR)/4_2_repair.stamp: $(TOP_DIR)/4_1_cts.odb FORCE
-	@$(STAMP) $@ $< $(TOP_SDC) $(TOP_SHIFT_SDC) $(TOP_SLICE_LIB_FF) $(TOP_SETUP) flow/top/repair.tcl $(HOLD_REPAIR) "$(FF_LIBS)" \
+	@$(STAMP) $@ $< $(TOP_SDC) $(TOP_SHIFT_SDC) $(TOP_SLICE_LIB_FF) $(TOP_SETUP) flow/top/repair.tcl "$(TOP_DONT_USE)" $(HOLD_REPAIR) "$(FF_LIBS)" \
 	  $(TOP_SETUP_MARGIN) $(TOP_HOLD_MARGIN) $(TOP_INPUT_HOLD_MARGIN_PLACED) $(TOP_CLOCK_WIRE_LAYER)
 
 $(TOP_DIR)/4_2_repair.odb: $(TOP_DIR)/4_2_repair.stamp
@@ -265,7 +265,7 @@ repair-top: $(TOP_DIR)/4_2_repair.odb
 
 # global route, with repair on the routes
 $(TOP_DIR)/5_1_grt.stamp: $(TOP_DIR)/4_2_repair.odb FORCE
-	@$(STAMP) $@ $< $(TOP_SDC) $(TOP_SHIFT_SDC) $(TOP_SETUP) flow/top/grt.tcl $(HOLD_REPAIR) "$(FF_LIBS)" \
+	@$(STAMP) $@ $< $(TOP_SDC) $(TOP_SHIFT_SDC) $(TOP_SETUP) flow/top/grt.tcl "$(TOP_DONT_USE)" $(HOLD_REPAIR) "$(FF_LIBS)" \
 	  $(TOP_SETUP_MARGIN) $(TOP_HOLD_MARGIN) $(TOP_INPUT_HOLD_MARGIN_GLOBAL) $(TOP_SIGNAL_LAYERS) $(TOP_CLOCK_LAYERS)
 
 $(TOP_DIR)/5_1_grt.odb: $(TOP_DIR)/5_1_grt.stamp
@@ -285,7 +285,7 @@ TOP_ROUTED_SETUP_MARGIN := 20
 TOP_ROUTED_HOLD_MARGIN := 3
 
 $(TOP_DIR)/5_2_route.stamp: $(TOP_DIR)/5_1_grt.odb FORCE
-	@$(STAMP) $@ $< $(TOP_SDC) $(TOP_SHIFT_SDC) $(TOP_SETUP) flow/top/route.tcl $(ROUTED_REPAIR) $(TOP_SIGNAL_LAYERS) $(TOP_CLOCK_LAYERS) \
+	@$(STAMP) $@ $< $(TOP_SDC) $(TOP_SHIFT_SDC) $(TOP_SETUP) flow/top/route.tcl "$(TOP_DONT_USE)" $(ROUTED_REPAIR) $(TOP_SIGNAL_LAYERS) $(TOP_CLOCK_LAYERS) \
 	  $(TOP_ROUTED_SETUP_MARGIN) $(TOP_ROUTED_HOLD_MARGIN) $(TOP_INPUT_HOLD_MARGIN_ROUTED)
 
 $(TOP_DIR)/5_2_route.odb: $(TOP_DIR)/5_2_route.stamp

@@ -176,7 +176,7 @@ Every change of the release then took its reason from the run record Release 1.1
      - Raising the slice's minimum input budgets in the ``func`` constraints alone is undone by the shift pass, and the slice configuration's entries cap the minimum at 0 ps in both modes.
      - serious
      - Raised minimums in both modes' constraints and the configuration's entries, derived from the top's layout at FF, checked by flat hold at FF in both modes over all eight slices.
-     - Run record Minimum input budgets of the slice: earliest arrivals 37 to 76 ps at FF (``make slice-input-arrivals``), 236 of each slice's 369 hold cells behind its inputs. Open: the slice's locked limits hold every minimum at 0 ps in ``shift``, so the budgets were not raised. Flat hold at FF in both modes over all eight slices is part of ``make flat-top`` at both grades
+     - Run record Minimum input budgets of the slice: earliest arrivals 37 to 76 ps at FF (``make slice-input-arrivals``), 236 of each slice's 369 hold cells behind its inputs. Release 1.2 did not raise them, on the mistaken reading that the slice's locked limits hold every minimum at 0 ps in ``shift`` (finding R1). Release 1.3 raises them (design plan, section Hold cells), and flat hold at FF in both modes over all eight slices is part of ``make flat-top`` at both grades
    * - G3
      - A top at 14.55 mW at 1.3 GHz passes the plan's first figure and draws about 13.43 mW at 1.2 GHz, over release 1.1's 13.35 mW on the same layout.
      - serious
@@ -192,6 +192,52 @@ Every change of the release then took its reason from the run record Release 1.1
      - minor
      - Table rebuilt from release 1.1 in flat timing, read select restructured, lanes on M4 and M6.
      - Run record Release 1.1 at 769.2 ps. The slice's worst path there was the shift unit (+1.6 ps at its sign-off, -7.1 ps flat), and the read select met by +10.0 and +19.9 ps. The read select is a tree over groups of four entries (run record Read select tree, ``make equiv-regfile-tree`` and its fault case in CI)
+
+Review of the release 1.3 plan
+------------------------------
+
+Release 1.3 removes the hold cells that no path needs, at their causes, on release 1.2's function, ports, outlines and locked limits.
+A reading of release 1.2 (R1) and one review of the plan (H1 to H5) raised the findings below, and every change of the release takes its reason from the run record Hold trace of release 1.2.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 28
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R1
+     - Release 1.2's documents said that the slice's locked limits hold every input's minimum at 0 ps in ``shift``. The locked limits of both grades hold no port entry, and the ``*`` entry and the functional entries with a first figure of 0.0 are in the slice's own configuration.
+     - serious
+     - The README and the run record Minimum input budgets of the slice are corrected, and the minimums are raised (H1).
+     - The lock and sdc checks of the slice's sign-off at both grades with the raised entries (run record Release 1.3)
+   * - H1
+     - The top wires each slice's ``scan_in`` and ``scan_en`` straight to its own pins, so one raised minimum for every input would move the padding of the chain pins into the top rather than remove it.
+     - serious
+     - Minimums raised only on the inputs that the top's registers drive, by group in both modes' constraints and the configuration's entries; ``scan_in``, ``scan_en`` and ``scan_mode`` keep 0 ps by a named entry; ``make slice-input-arrivals`` reports the chain pins from the top's pins and names what drives each group.
+     - Flat hold at FF in both modes over all eight slices (``make flat-top``, worst slice input path from the top's registers +21.5 ps, ``make flat-endpoints``); the top's sign-off through the slice's models; hold cells of both levels by class (``make hold-sources-top``, ``make hold-sources-slice``): slice 369 to 67, none behind the driven inputs, top 2,619 to 1,148 (run record Release 1.3)
+   * - H2
+     - The corner swing of the ``ld_`` capture registers was read from flat timing, whose mean counts the slices' registers and half of whose swing is derate.
+     - serious
+     - The swing is measured in the top's own constraints, split into nominal skew and derate, and the clock is changed only above about 16 ps of nominal swing.
+     - Run record Hold trace of release 1.2, section Port-column clocking: 11.6 ps at FF and 19.5 ps at SS, a swing of 7.9 ps, so no clock change
+   * - H3
+     - A fixed 15 ps input margin stood for flat timing's earlier mean, while sign-off reads up to 5 ps either side of the flow.
+     - serious
+     - Margins by class from the measured offsets between the flow, sign-off and flat timing, plus the 5 ps spread, each written down with its figures.
+     - Design plan, section Hold cells, and run record Release 1.3, section Derivation of the margins; hold at FF of both grades, both modes, sign-off and flat, in the release run
+   * - H4
+     - Release 1.2 met the ``ld_`` setup, power and port-spread targets unchanged, while the west ports alone could shed about 960 cells.
+     - minor
+     - Targets by class: ``ld_`` setup at least +60 ps at grade 1300, at most 1,200 hold cells on the west ports, the hold cells' power falling with their count.
+     - The release run's sign-off and hold-cell trace (run record Release 1.3): 962 west port cells; ``ld_data`` +74.0 ps at sign-off of grade 1300 in the working tree, while ``ld_valid`` to the load lanes' clock gate stays at +32.6 ps, an open item
+   * - H5
+     - The cause table counted global-route cells again beside their classes and used release 1.0's trace.
+     - minor
+     - One row a class from a trace of release 1.2, each cell counted once, as the release's first step.
+     - Run record Hold trace of release 1.2
 
 Reading of the landed design
 ----------------------------

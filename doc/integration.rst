@@ -368,6 +368,39 @@ A load to the destination of a pending execute must be accepted at least four cy
 Issue and the load unit must present ``ld_op`` and ``ld_valid`` at the same edge: either valid alone writes nothing and is not reported.
 At power-up ``rst_n`` and ``rst_reg_n`` must be asserted together (see Clocks and resets).
 
+The slice in a parent
+---------------------
+
+The slice's views assume minimum input delays above 0 ps on the inputs that the top drives from its own registers, and its hold padding was removed on that assumption.
+A parent of ``vrf_slice``, the block's own top or any other, must deliver each of these inputs no earlier than the minimum below after the mean early clock arrival at that slice's registers, at FF in both modes.
+The top meets this with at least 15 ps to spare on every input at its eight placements (design plan, section Hold cells; flat timing of release 1.3, +21.5 ps on the worst such path).
+
+.. list-table::
+   :header-rows: 1
+
+   * - slice inputs
+     - minimum input delay, ``func`` and ``shift``
+   * - ``rd?_en``
+     - 40 ps
+   * - ``rd?_addr*``
+     - 35 ps
+   * - ``ex_*``
+     - 37 ps
+   * - ``inj_*``
+     - 65 ps
+   * - ``ld_*``
+     - 32 ps
+   * - ``rst``
+     - 42 ps
+   * - ``xbar_data*``
+     - 29 ps
+   * - ``scan_in*``, ``scan_en``, ``scan_mode``
+     - 0 ps
+   * - every output
+     - 0 ps
+
+A parent that drives an input earlier, from a pin or a register placed right beside the slice, must pad it itself, and the slice's Liberty hold arcs tell by how much.
+
 Known limits
 ------------
 

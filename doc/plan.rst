@@ -746,7 +746,120 @@ Flat timing of the rebuilt levels at 769.2 ps then meets every class, with the `
 Two further levers were judged in flat timing and not taken.
 A west-to-east gradient of the slices' clock pins, one delay cell a column, gave D 18.5 ps but moved the mean arrival that the port budgets count from and cost the ``ld_`` inputs 55.2 ps (run record Column gradient of the top's clock).
 Repeaters from the repeater study on the store lanes gave the store read about 200 ps at placement on a copy of release 1.1's top, which the rebuilt top did not need (run record Repeaters for the top's long lanes).
-The slices' minimum input budgets stay at 0 ps, because the slice's locked limits hold them there in ``shift`` (run record Minimum input budgets of the slice).
+Release 1.2 left the slices' minimum input budgets at 0 ps on the belief that the slice's locked limits held them there in ``shift``; they hold no port entry, and release 1.3 raises them (section Hold cells).
+
+Hold cells
+~~~~~~~~~~
+
+Hold is padded with buffers where a path is shorter than its hold check needs at FF.
+A trace of release 1.2's layouts gave every hold cell one class and split each class's shortfall into nominal skew, derate, reconvergence credit, uncertainty, library hold time and data delay (``make hold-sources-top``, ``make hold-sources-slice``, run record Hold trace of release 1.2).
+Of the slice's 369 cells, 232 stood behind the inputs that the top's registers drive, because their minimum input delay was 0 ps, and 133 on scan hops that the 15 ps margin alone called for.
+Of the top's 2,619 cells, 2,099 stood on the west port inputs, whose chains closed 38.9 ps of shortfall and the repair's 20 ps and ended 25.1 ps beyond both, and most of the rest went in on global routes on paths that need no cell once routed.
+
+Slice minimum input budgets
+^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+An input's minimum delay in the slice's constraints is added to its reference register's early clock arrival.
+For each group of inputs that the top drives from its own registers, the minimum is the earliest arrival in the top at FF over the eight placements, counted from the mean early clock arrival at that slice's registers, less 15 ps (``make slice-input-arrivals`` on release 1.2's layouts).
+The 15 ps covers the derate on the part of the top's clock path that the launching register and the slice do not share, which the slice's own view does not see.
+The same figures hold in ``shift``, because the top's registers are clocked alike in both modes.
+
+.. list-table::
+   :header-rows: 1
+
+   * - inputs
+     - earliest arrival, from the early mean
+     - minimum input delay
+   * - ``rd?_en``
+     - 55.3 ps
+     - 40 ps
+   * - ``rd?_addr*``
+     - 50.7 ps
+     - 35 ps
+   * - ``ex_*``
+     - 52.5 ps
+     - 37 ps
+   * - ``inj_*``
+     - 80.8 ps
+     - 65 ps
+   * - ``ld_*``
+     - 47.1 ps
+     - 32 ps
+   * - ``rst``
+     - 57.2 ps
+     - 42 ps
+   * - ``xbar_data*``
+     - 44.4 ps
+     - 29 ps
+   * - ``scan_in*``, ``scan_en``, ``scan_mode``
+     - from the top's pins
+     - 0 ps
+
+The chain pins are wired to the top's own pins, whose minimum the top's limits hold at 0 ps, so they keep 0 ps by a named entry of the slice's configuration.
+Output minimums stay at 0 ps: no hold cell stood behind the slice's outputs.
+Flat timing at FF in both modes over all eight slices, at both periods, is the check that these budgets are true, and the top's sign-off through the slice's models the check that the cells left rather than moved.
+The integration notes give the budgets as a condition on any parent of the slice.
+
+Margins by class
+^^^^^^^^^^^^^^^^
+
+On release 1.2's routed netlist, sign-off read at most 2.6 ps and flat timing at most 1.7 ps less hold slack than the flow's routed figure, and the placement and global-route estimates differed from it by up to 7 ps either way.
+A margin adds the 5 ps that sign-off may read on either side of the flow to the largest of these offsets for its class.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level and class
+     - after the tree and on global routes
+     - routed
+     - basis
+   * - slice, every class
+     - 10 ps
+     - (no routed repair)
+     - 2.6 ps to sign-off, 5 ps, and 2.5 ps by which the global-route estimate reads above the routed figure at the 95th percentile
+   * - top, the inputs that the port budgets time
+     - 7 ps
+     - 7 ps
+     - 1.8 ps to sign-off and flat timing, and 5 ps; the routed repair tops up what the estimates miss
+   * - top, other classes
+     - 5 ps
+     - 3 ps
+     - 2.6 ps to sign-off
+
+The hold repair aims at the margin and no further, and runs in two passes, the first 20 ps short of it.
+In one pass it ended the west port chains 8.9 to 54.9 ps above the margin, because it counts a chain's buffers before they are placed and wired (run record Release 1.3).
+
+Port-column clocking and delay cells
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+The west port registers' clock is not changed for hold.
+In the top's own constraints their nominal skew to the budgets' reference is 11.6 ps at FF and 19.5 ps at SS on release 1.2, a swing of 7.9 ps, and a move would trade one for one with D, which ``lane_ld_data`` launches.
+The tree step that moves a west port gate one level up where its registers stay within 30 ps of the mean is kept as it is; it moved all three gates in release 1.3, and left the ``ld_valid`` enable of the load lanes' gate at +32.6 ps at sign-off of grade 1300.
+The kit's hold buffers stay barred: allowed for hold repair on copies, they routed clean, but the repair resized ordinary buffers into them and missed its margin in the port columns (run record Hold buffers of the kit).
+
+.. list-table:: hold cells, release 1.2 and 1.3 (grade-1300 layouts)
+   :header-rows: 1
+
+   * - class
+     - release 1.2
+     - release 1.3
+     - target
+   * - slice, behind the inputs that the top's registers drive
+     - 232
+     - 0
+     - at most 40
+   * - slice, all
+     - 369
+     - 67
+     - at most 180
+   * - top, west port inputs
+     - 2,099
+     - 962
+     - at most 1,200
+   * - top, all
+     - 2,619
+     - 1,148
+     - at most 1,800
 
 Cells
 ~~~~~

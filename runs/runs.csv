@@ -109,3 +109,12 @@ top-bands,uncommitted,top routed and filled (extracted),5.6,0.0,7.1,0,0,2780.0,2
 2026-12-25-release-1.2,b279458,clean make signoff grade 1300 top release sign-off (SIGNOFF PASS; 31 passed; block 40.375 mW; own cells 13.930 mW),15.8,0.0,6.8,0,0,2836.6,22189,486.2,16.3,
 2026-12-25-release-1.2,b279458,clean make signoff grade 1300 drop at 1.25x all-gates-open (sum VDD 1.777% VSS 1.698%; one grid 1.515% 1.694%; 14 of 14 steps in 101.3 min),,,,,,,,,,
 2026-12-25-release-1.2,3bf887a,continuous integration in a clean clone (13 of 13 pass 720 s),,,,,,,,,,
+2026-12-25-hold-trace-release-1.2,b279458,top routed hold trace at FF (2619 hold cells; west ports 2099; shortfall 38.9 ps; 25.1 ps above the aim),,,7.1,,,,,,,
+2026-12-25-hold-trace-release-1.2,b279458,slice routed hold trace at FF (369 hold cells; 232 behind the inputs that the top's registers drive; 133 scan hops),,,13.8,,,,,,,
+2026-12-25-hold-buffer-trial,976f0bc,top trial A with HB1-HB4 for hold repair (1234 hold cells; 1080 other buffers resized into HB; router 0),12.7,,8.2,,0,,,,,
+2026-12-25-hold-buffer-trial,976f0bc,top trial B with HB2-HB4 for hold repair (1126 hold cells; 143 other buffers resized into HB; router 0),13.2,,6.5,,0,,,,,
+2026-12-25-release-1.3,ff0459f,slice routed with minimum input budgets and 10 ps margin (67 hold cells; none behind driven inputs),36.1,0.0,12.5,0,0,2723.9,14768,,,50.9
+2026-12-25-release-1.3,c7afacb,top build 1 one-pass repair aim 14 ps after the tree (1933 hold cells; west ports 1789),35.2,0.0,6.1,0,0,,,,,
+2026-12-25-release-1.3,c7afacb,top build 2 two-pass repair aim 7 ps (1148 hold cells; west ports 962; ld_data +74.0 ld_valid +32.6 at sign-off 1300),21.8,0.0,4.4,0,0,,,,,
+2026-12-25-release-1.3,uncommitted,top build 3 DC clock gates barred (1193 hold cells; west ports 999; ld_valid +21.7 at sign-off 1300),22.5,0.0,4.6,0,0,,,,,
+2026-12-25-release-1.3,uncommitted,top build 4 DC gates barred and load gate kept (1625 hold cells; west ports 1421; ld_valid +46.8 at sign-off 1300),24.0,0.0,5.9,0,0,,,,,

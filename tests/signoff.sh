@@ -75,8 +75,7 @@ config() {
 # checks that need no sign-off result beside the first top sign-off. Each
 # level's hand-off views are built before its sign-off, whose rebuilt check
 # reads them. Only one top sign-off is ever active, because it needs most of
-# the memory. The drop solves read the sign-off runs of grade 1300, so they
-# come last, with the two cases of each level side by side.
+# the memory.
 step build-slice make THREADS=8 gds-slice views-slice views-slice-handoff
 for grade in $grades; do
   launch "signoff-slice-$grade" signoff run "$(config vrf_slice "$grade")" --release -j 4
@@ -87,7 +86,18 @@ for grade in $grades; do
   finish "signoff-slice-$grade"
 done
 
+# The drop solves and the power breakdown read the sign-off runs of grade
+# 1300, so they run beside the next grade's top sign-off, or after the last.
+power_steps() {
+  launch power-breakdown make -j 2 power-breakdown write-path-timing
+  step power-gates-open make -j 2 THREADS=4 power-gates-open
+  step power-faults make THREADS=4 check-power-faults
+  finish power-breakdown
+  step power-breakdown-faults make check-power-breakdown-faults
+}
+
 first=1
+power_pending=0
 for grade in $grades; do
   launch "signoff-top-$grade" signoff run "$(config vrf_top "$grade")" --release -j 8
   if [ $first = 1 ]; then
@@ -97,19 +107,19 @@ for grade in $grades; do
     step handoff make THREADS=2 check-bump-assignment check-bump-assignment-faults
     step scan-and-reset make THREADS=4 verify
     first=0
+  elif [ $power_pending = 1 ]; then
+    power_steps
+    power_pending=0
   fi
   finish "signoff-top-$grade"
+  if [ "$grade" = 1300 ]; then
+    power_pending=1
+  fi
 done
-
-# The power breakdown reads both sign-off runs on one thread each, and runs
-# beside the drop solves.
-if [[ " $grades " == *" 1300 "* ]]; then
-  launch power-breakdown make -j 2 power-breakdown write-path-timing
-  step power-gates-open make -j 2 THREADS=4 power-gates-open
-  step power-faults make THREADS=4 check-power-faults
-  finish power-breakdown
-  step power-breakdown-faults make check-power-breakdown-faults
-else
+if [ $power_pending = 1 ]; then
+  power_steps
+fi
+if [[ " $grades " != *" 1300 "* ]]; then
   echo "not run: the drop at 1.3 GHz and the power breakdown, which read the sign-off runs of grade 1300"
 fi
 

@@ -371,9 +371,10 @@ At power-up ``rst_n`` and ``rst_reg_n`` must be asserted together (see Clocks an
 The slice in a parent
 ---------------------
 
-The slice's views assume minimum input delays above 0 ps on the inputs that the top drives from its own registers, and its hold padding was removed on that assumption.
-A parent of ``vrf_slice``, the block's own top or any other, must deliver each of these inputs no earlier than the minimum below after the mean early clock arrival at that slice's registers, at FF in both modes.
-The top meets this with at least 15 ps to spare on every input at its eight placements (design plan, section Hold cells; flat timing of release 1.3, +21.5 ps on the worst such path).
+The slice's constraints give minimum input delays above 0 ps on the inputs that the top drives from its own registers, counted from the early clock arrival at the slice's reference register, and its hold padding behind those inputs was removed on that basis.
+Its Liberty views therefore carry hold arcs on these inputs that a parent of ``vrf_slice``, the block's own top or any other, must meet at FF in both modes.
+An input that arrives at least the minimum below after the mean early clock arrival at that slice's registers meets them.
+On release 1.3's layout the top's earliest arrivals lie from 7.0 ps below that rule (``inj_*``) to 18.0 ps above it (``rst``), and its sign-off through the slice's views and flat timing across both levels still meet every arc: the worst path from the top's registers into a slice is +21.5 ps in flat timing (design plan, section Hold cells; run record Release 1.3, section Slice minimum budgets).
 
 .. list-table::
    :header-rows: 1
@@ -400,6 +401,7 @@ The top meets this with at least 15 ps to spare on every input at its eight plac
      - 0 ps
 
 A parent that drives an input earlier, from a pin or a register placed right beside the slice, must pad it itself, and the slice's Liberty hold arcs tell by how much.
+The rule is a bound, not the arcs themselves: the registers behind an input differ in clock arrival and data delay, so the arcs are the figures to time against.
 
 Known limits
 ------------

@@ -798,6 +798,8 @@ The same figures hold in ``shift``, because the top's registers are clocked alik
 The chain pins are wired to the top's own pins, whose minimum the top's limits hold at 0 ps, so they keep 0 ps by a named entry of the slice's configuration.
 Output minimums stay at 0 ps: no hold cell stood behind the slice's outputs.
 Flat timing at FF in both modes over all eight slices, at both periods, is the check that these budgets are true, and the top's sign-off through the slice's models the check that the cells left rather than moved.
+Derived again on the rebuilt top, the earliest arrivals came 7.7 to 22.8 ps earlier for every group but ``rst``, so less 15 ps they fall short of the budgets by up to 22 ps (``inj_*``).
+Flat timing still meets every path from the top's registers into a slice by +21.5 ps or more, so the budgets stand; lowering them would put padding back into the slice and move the top's layout again (run record Release 1.3, section Slice minimum budgets).
 The integration notes give the budgets as a condition on any parent of the slice.
 
 Margins by class

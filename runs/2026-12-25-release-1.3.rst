@@ -70,6 +70,12 @@ The early mean is what the slice's hold checks count from: an input's minimum de
 Counted from the mean midway between early and late, the same arrivals lie about 20 ps lower, and the budgets would have been 9 to 46 ps; the first rebuild with those left 91 hold cells behind the inputs.
 Flat timing at FF in both modes, over all eight slices at both periods, is the check that the budgets are true: its worst hold path is a top path at +4.4 ps, and the worst path from the top's registers into a slice is ``u_xbar.gen_slice[5].result[22]`` to ``u_slice_5/xbar_t[22]`` at +21.5 ps in both modes (``make flat-endpoints``, 241 such endpoints under 60 ps).
 
+Derived again on release 1.3's layouts (``make slice-input-arrivals``), the earliest arrivals from the early mean are 41.0 (``rd?_en``), 38.3 (``rd?_addr*``), 44.8 (``ex_*``), 58.0 (``inj_*``), 34.2 (``ld_*``), 60.0 (``rst``) and 36.6 ps (``xbar_data*``): 7.7 to 22.8 ps earlier than on release 1.2 for every group but ``rst``, which is 2.8 ps later.
+Less 15 ps, six groups fall short of the budgets in use, by 7.2 (``ex_*``) to 22.0 ps (``inj_*``), and only ``rst`` keeps 3.0 ps, so the rule's 15 ps is not kept on the rebuilt top.
+Against the budgets themselves the arrivals lie from 7.0 ps below (``inj_*``) to 18.0 ps above (``rst``).
+The budgets were not lowered: flat timing, which sees what the rule stands for, meets every path from the top's registers into a slice by +21.5 ps or more (``xbar_data`` +21.5, ``ld_*`` +24.7, ``rd?_addr`` +36.5, ``ex_*`` +38.7, ``rst`` +54.5 ps, ``inj_*`` over 60 ps), and the top's sign-off meets the slice views' hold arcs.
+Lowering them would put padding back behind the inputs and change the slice, and with it the top's layout, once more.
+
 Both hold-cell targets of the slice are met: 67 cells a slice (release 1.2: 369), none behind the inputs that the top's registers drive (232), and 4 behind ``scan_in``, whose minimum stays at 0 ps.
 The other 63 are scan hops, which the 10 ps margin pads.
 

@@ -232,7 +232,7 @@ A reading of release 1.2 (R1) and one review of the plan (H1 to H5) raised the f
      - Release 1.2 met the ``ld_`` setup, power and port-spread targets unchanged, while the west ports alone could shed about 960 cells.
      - minor
      - Targets by class: ``ld_`` setup at least +60 ps at grade 1300, at most 1,200 hold cells on the west ports, the hold cells' power falling with their count.
-     - The release run's sign-off and hold-cell trace (run record Release 1.3): 962 west port cells; ``ld_data`` +74.0 ps at sign-off of grade 1300 in the working tree, while ``ld_valid`` to the load lanes' clock gate stays at +32.6 ps, an open item
+     - The release run's sign-off and hold-cell trace (run record Release 1.3): 962 west port cells; ``ld_data`` +74.0 ps at sign-off of grade 1300, while ``ld_valid`` to the load lanes' clock gate stays at +32.6 ps, an open item; the hold cells' power falls from 0.997 to 0.518 mW
    * - H5
      - The cause table counted global-route cells again beside their classes and used release 1.0's trace.
      - minor

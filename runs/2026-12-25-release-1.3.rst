@@ -204,4 +204,96 @@ Timing of the released layouts
 Release run
 -----------
 
-Not yet made.
+``make signoff`` without ``SIGNOFF_GRADES``, both grades on one build, ran in a clean clone of commit 2853298 beside the main checkout, where the sign-off command compares the lock, with an empty HOME (2026-12-26, 01:24 to 03:00 UTC).
+Every step passed, 16 of 16, in 96 minutes.
+
+.. list-table::
+   :header-rows: 1
+
+   * - step
+     - result
+     - wall time
+   * - build-slice
+     - pass
+     - 100 s
+   * - signoff-slice-1300 (beside the next three)
+     - SIGNOFF PASS, 29 passed, release mode, lock and record included
+     - 1,644 s
+   * - signoff-slice-1200 (beside)
+     - SIGNOFF PASS, 29 passed
+     - 1,646 s
+   * - slice-tree
+     - pass: 241, 239 and 246 buffers, 2.93%
+     - 65 s
+   * - build-top
+     - pass
+     - 331 s
+   * - signoff-top-1300 (beside the next five)
+     - SIGNOFF PASS, 31 passed
+     - 1,864 s
+   * - floorplan-final
+     - pass: utilization 50.9%, channels 8.208 um, SLVT 1.4% and 5.7%, chains 978 and 978
+     - 62 s
+   * - flat-timing
+     - pass: grade 1300 setup +21.8 ps, hold +4.4 ps; grade 1200 setup +57.0 ps, hold +4.4 ps
+     - 81 s
+   * - views
+     - pass: views rebuilt, checked, their faults caught, models against flat timing under both grades' constraints
+     - 448 s
+   * - handoff
+     - pass
+     - 2 s
+   * - scan-and-reset
+     - pass
+     - 54 s
+   * - signoff-top-1200 (beside the next four)
+     - SIGNOFF PASS, 31 passed
+     - 1,996 s
+   * - power-gates-open
+     - pass: drop at 1.25 times the all-gates-open power, 1.757% VDD and 1.687% VSS summed, 1.473% and 1.695% as one grid (limit 3%)
+     - 1,894 s
+   * - power-faults
+     - pass
+     - 247 s
+   * - power-breakdown
+     - pass
+     - 381 s
+   * - power-breakdown-faults
+     - pass
+     - 10 s
+
+The drop solves and the power breakdown ran beside the top's sign-off of grade 1200 (memory peaked at 25.6 GB), which shortened the run against release 1.2's two runs of 63.9 and 101.3 minutes.
+Both levels' filled DEFs and the slice's Liberty views are byte for byte those of the working tree.
+
+.. list-table:: sign-off figures of the release run (release 1.2 in brackets)
+   :header-rows: 1
+
+   * - configuration
+     - setup
+     - hold
+     - power at the workload, TT
+     - other
+   * - ``vrf_slice_1300``
+     - +50.3 ps [+65.6]
+     - +9.6 ps [+13.0]
+     - 3.233 mW [3.306]
+     - drop 0.170% [0.178%], 14,768 cells [15,067]
+   * - ``vrf_slice``
+     - +114.4 ps [+129.7]
+     - +9.6 ps [+13.0]
+     - 2.983 mW [3.050]
+     - drop 0.157% [0.165%]
+   * - ``vrf_top_1300``
+     - +25.1 ps [+15.8]
+     - +4.7 ps [+6.8]
+     - block 39.624 mW [40.375], own cells 13.758 mW [13.930]
+     - port registers 29.9 ps from their mean at SS, 17.8 ps at FF (limit 38.5) [16.3], drop 0.692% [0.736%], 20,605 cells [22,189]
+   * - ``vrf_top``
+     - +64.3 ps [+47.5]
+     - +4.7 ps [+6.8]
+     - block 36.560 mW [37.257], own cells 12.699 mW [12.861]
+     -
+
+The power breakdown of the grade-1300 runs gives the top's 1,148 hold cells 0.518 mW, 3.8% of its own cells' power, against 0.997 mW and 7.2% for release 1.2's 2,619, and each slice's 67 cells 0.009 mW against 0.084 mW.
+The top's worst hold path at sign-off is a scan hop between two register bank registers (``u_regbank.inj_sa_mask[1]`` to ``inj_wb_mask[3]``), which the routed repair holds to its margin of 3 ps.
+The port registers lie further from their mean than in release 1.2 (29.9 against 16.3 ps at SS), because the tree step moved all three west port gates one level up; they stay inside the 38.5 ps limit.

@@ -118,3 +118,9 @@ top-bands,uncommitted,top routed and filled (extracted),5.6,0.0,7.1,0,0,2780.0,2
 2026-12-25-release-1.3,c7afacb,top build 2 two-pass repair aim 7 ps (1148 hold cells; west ports 962; ld_data +74.0 ld_valid +32.6 at sign-off 1300),21.8,0.0,4.4,0,0,,,,,
 2026-12-25-release-1.3,uncommitted,top build 3 DC clock gates barred (1193 hold cells; west ports 999; ld_valid +21.7 at sign-off 1300),22.5,0.0,4.6,0,0,,,,,
 2026-12-25-release-1.3,uncommitted,top build 4 DC gates barred and load gate kept (1625 hold cells; west ports 1421; ld_valid +46.8 at sign-off 1300),24.0,0.0,5.9,0,0,,,,,
+2026-12-25-release-1.3,2853298,clean make signoff both grades slice release sign-off grade 1300 (SIGNOFF PASS; 29 passed; 3.233 mW; 67 hold cells),50.3,0.0,9.6,0,0,2723.9,14768,,,50.9
+2026-12-25-release-1.3,2853298,clean make signoff both grades slice release sign-off grade 1200 (SIGNOFF PASS; 29 passed; 2.983 mW),114.4,0.0,9.6,0,0,2723.9,14768,,,50.9
+2026-12-25-release-1.3,2853298,clean make signoff both grades top release sign-off grade 1300 (SIGNOFF PASS; 31 passed; block 39.624 mW; own cells 13.758 mW; 1148 hold cells),25.1,0.0,4.7,0,0,2825.1,20605,,29.9,
+2026-12-25-release-1.3,2853298,clean make signoff both grades top release sign-off grade 1200 (SIGNOFF PASS; 31 passed; block 36.560 mW; own cells 12.699 mW),64.3,0.0,4.7,0,0,2825.1,20605,,29.9,
+2026-12-25-release-1.3,2853298,clean make signoff both grades drop at 1.25x all-gates-open (sum VDD 1.757% VSS 1.687%; one grid 1.473% 1.695%; 16 of 16 steps in 96 min),,,,,,,,,,
+2026-12-25-release-1.3,c01502a,continuous integration in a clean clone (13 of 13 pass 14.4 min beside sign-off runs),,,,,,,,,,

@@ -295,6 +295,7 @@ The scan pins are timed in functional operation at 100 ps outside, and they carr
 ``rst_n`` and ``rst_reg_n`` are active low, may be asserted asynchronously and are synchronized inside the block.
 Each may be asserted alone.
 At power-up ``rst_n`` must be asserted together with ``rst_reg_n``.
+``clk`` must run while ``rst_n`` or ``rst_reg_n`` is low, and ``clk_reg`` while ``rst_reg_n`` is low, at power-up too.
 
 .. list-table::
    :header-rows: 1
@@ -329,6 +330,7 @@ Register port
 The register port is a four-phase handshake on ``clk_reg``.
 The master presents ``reg_we``, ``reg_addr`` and ``reg_wdata``, raises ``reg_req`` and holds all four until ``reg_ack`` rises, and ``reg_rdata`` is valid while ``reg_ack`` is high.
 The master then lowers ``reg_req``, the block lowers ``reg_ack``, and a new transfer may start.
+A system that does not use the register port holds ``rst_reg_n`` and ``reg_req`` low, and ``clk_reg`` may then stay still.
 The acknowledge timing, the behaviour under either reset and the register map are given in the interface specification, sections Register port and Register map.
 
 Keep-out and power
@@ -367,6 +369,8 @@ When both retry channels request in one cycle, the recovery unit must take the e
 A load to the destination of a pending execute must be accepted at least four cycles after that execute, or the execute's result replaces it (interface specification, section Timing).
 Issue and the load unit must present ``ld_op`` and ``ld_valid`` at the same edge: either valid alone writes nothing and is not reported.
 At power-up ``rst_n`` and ``rst_reg_n`` must be asserted together (see Clocks and resets).
+A retry covers every operation accepted after the retried one, which may have read its result without failing a check.
+The recovery unit must discard those too, and store data must not be used before the cycle of its store retry has passed.
 
 The slice in a parent
 ---------------------

@@ -90,7 +90,7 @@ Top ports
    * - ``clk_reg``
      - in
      -
-     - register port clock, up to 100 MHz, asynchronous to ``clk``
+     - register port clock, up to 100 MHz (each period at least 10 ns, each phase at least 5 ns), asynchronous to ``clk``
    * - ``rst_reg_n``
      - in
      - async
@@ -397,9 +397,13 @@ The register port runs on ``clk_reg`` and is a four-phase handshake.
 5. A new transfer may start once ``reg_ack`` is low.
 
 With ``clk`` running and the core out of reset, ``reg_ack`` rises at the third ``clk_reg`` edge after the edge that samples ``reg_req`` high, and falls at the third edge after ``reg_req`` is sampled low.
-The access itself is performed at one ``clk`` edge between those two edges.
+The access is performed at one ``clk`` edge after the ``clk_reg`` edge that samples ``reg_req`` high and before the ``clk_reg`` edge at which ``reg_ack`` rises.
 A read returns the register's value before that ``clk`` edge, and a write returns 0 on ``reg_rdata``.
 ``reg_rdata`` holds its value until the next acknowledge, and is 0 after a register port reset.
+
+``clk`` may stop between any two edges outside a reset.
+The block then holds its state, and a register transfer waits.
+Once ``clk`` runs again, the access, or the clearing of the acknowledge after ``reg_req`` falls, takes place within three ``clk`` edges, and ``reg_ack`` rises or falls at the third or fourth ``clk_reg`` edge after it.
 
 Register map
 ------------
@@ -470,7 +474,7 @@ Error injection
 An injection register is armed while its slice mask is not zero (``INJ_IX``: while bit 8 is set).
 The next qualifying operation takes it, and the register clears to 0 at edge 1 of that operation.
 An operation takes an injection when the register is armed after its edge 0, that is, by a write at or before that edge.
-If a register write lands at the edge at which an operation takes the injection, the written value stays and the operation takes the old one.
+If a register write lands at edge 1 of the operation that takes the injection, the written value stays and the operation takes the old one.
 
 .. list-table::
    :header-rows: 1
@@ -520,7 +524,7 @@ Collisions
      - both read the same contents
    * - both retry channels request at one edge
      - both are driven, and the execute tag is the older operation
-   * - a register write and the take of its injection at one edge
+   * - a register write at edge 1 of the operation that takes its injection
      - the written value stays, and the operation takes the old one
    * - a clear of a record or counter and a new event at one edge
      - the clear wins
@@ -533,6 +537,7 @@ Resets
 Each reset pin enters a two-flop synchronizer in the clock domain that it resets, and its assertion passes the two flops as its release does.
 A synchronizer output therefore changes only at a rising edge of its own clock, and every flop behind it enters and leaves reset at the same edge.
 Those flops take the reset synchronously, and the synchronizer flops have no reset of their own.
+``clk`` must run while ``rst_n`` or ``rst_reg_n`` is low, and ``clk_reg`` while ``rst_reg_n`` is low, at power-up too.
 
 Core reset
 ~~~~~~~~~~
@@ -558,7 +563,7 @@ Let ``rst_n`` fall between rising edges E0 and E1 of ``clk``, and rise between E
 * An operation offered from E3 to Ek+4 is not accepted.
 * ``st_valid``, ``retry_req`` and ``retry_st_req`` are 0 from E5 until new operations reach them, and their tags are 0 with them. ``st_data`` keeps its value.
 * The first operation accepted is the one on ``op_bus`` at Ek+5, the fifth rising edge after ``rst_n`` rises.
-* The register port keeps running. An access performed at or before E4 completes its handshake. One not yet performed waits, and is performed at Ek+5 or later.
+* The register port keeps running. An access performed at or before E4 completes its handshake. One not yet performed waits. It is performed at Ek+5, or at its usual edge if its request reaches the ``clk`` side later, and ``reg_ack`` rises at the third or fourth ``clk_reg`` edge after the access.
 
 The minimum length of ``rst_n`` is two ``clk`` periods (1,666 ps at grade 1200, 1,538 ps at grade 1300).
 The synchronizer's first flop must sample it low at least once with its setup and hold times met.

@@ -62,7 +62,7 @@ TOP_ENV = DESIGN=vrf_top FLOW_DIR=flow/top OUT_DIR=$(TOP_DIR) \
 
 TOP_SETUP := flow/top/setup.tcl
 
-.PHONY: hold-estimates-top flat-endpoints floorplan-top place-top picture-top picture-route-top ir-top check-floorplan-top check-floorplan-fault-top cts-top hold-sources-top repair-top grt-top route-top antenna-top fill-top flat-top flat-classes slice-input-arrivals gds-top-alone gds-top
+.PHONY: flat-top-fault hold-estimates-top flat-endpoints floorplan-top place-top picture-top picture-route-top ir-top check-floorplan-top check-floorplan-fault-top cts-top hold-sources-top repair-top grt-top route-top antenna-top fill-top flat-top flat-classes slice-input-arrivals gds-top-alone gds-top
 
 # floorplan, power grid, pins and scan flops
 $(TOP_DIR)/2_1_floorplan.stamp: $(TOP_NETLIST) FORCE
@@ -344,6 +344,7 @@ $(TOP_FLAT)/vrf_top.spef: $(TOP_DIR)/5_3_fill.odb flow/top/flat_parasitics.tcl
 # and corner.
 FLAT_GRADES := 1300 1200
 FLAT_RUNS := func.ss func.ff shift.ss shift.ff
+FLAT_SLICE_SPEF = $(TOP_FLAT)/vrf_slice.spef
 
 define flat_sessions
 	for grade in $(FLAT_GRADES); do for run in $(FLAT_RUNS); do \
@@ -352,16 +353,45 @@ define flat_sessions
 	  if [ $$corner = ss ]; then libs="$(SS_LIBS)"; else libs="$(FF_LIBS)"; fi; \
 	  mkdir -p $(2)/$$grade; \
 	  env GRADE=$$grade LIBS="$$libs" TECH_LEF="$(TECH_LEF)" CELL_LEFS="$(CELL_LEFS)" SLICE_NETLIST=$(TOP_FLAT)/vrf_slice.v \
-	    TOP_NETLIST=$(TOP_FLAT)/vrf_top.v TOP_SPEF=$(TOP_FLAT)/vrf_top.spef SLICE_SPEF=$(TOP_FLAT)/vrf_slice.spef \
+	    TOP_NETLIST=$(TOP_FLAT)/vrf_top.v TOP_SPEF=$(TOP_FLAT)/vrf_top.spef SLICE_SPEF=$(FLAT_SLICE_SPEF) \
 	    SDC=$$sdc OUT_DIR=$(2)/$$grade MODE=$$mode CORNER=$$corner \
 	    $(PNR) $(PNR_FLAGS) $(1) > $(2)/$$grade/$$(basename $(1) .tcl).$$run.log 2>&1 \
 	    || { tail -20 $(2)/$$grade/$$(basename $(1) .tcl).$$run.log; exit 1; }; \
 	done; done
 endef
 
-flat-top: $(TOP_FLAT)/vrf_slice.spef $(TOP_FLAT)/vrf_top.spef flow/top/flat.tcl flow/top/flat_load.tcl
+FLAT_JUDGE = python3 flow/top/flat_judge.py
+
+flat-top: $(TOP_FLAT)/vrf_slice.spef $(TOP_FLAT)/vrf_top.spef flow/top/flat.tcl flow/top/flat_load.tcl flow/top/flat_judge.py
+	rm -f $(TOP_FLAT)/*/flat.*.summary $(TOP_FLAT)/*/flat.*.worst.rpt
 	$(call flat_sessions,flow/top/flat.tcl,$(TOP_FLAT))
 	@for file in $(TOP_FLAT)/*/flat.*.summary; do echo "$$file"; cat $$file; done
+	$(FLAT_JUDGE) --dir $(TOP_FLAT) --grades "$(FLAT_GRADES)" --runs "$(FLAT_RUNS)"
+
+# The judgement must fail on slices whose clock root net has a hundred times
+# its resistance, which delays their registers' clock past setup at SS and
+# hold at FF, on a session without a summary and on a line it cannot read.
+FLAT_FAULTS := $(TOP_FLAT)/faults
+
+flat-top-fault: FLAT_GRADES := 1300
+flat-top-fault: FLAT_RUNS := func.ss func.ff
+flat-top-fault: FLAT_SLICE_SPEF = $(FLAT_FAULTS)/vrf_slice.spef
+flat-top-fault: $(TOP_FLAT)/vrf_slice.spef $(TOP_FLAT)/vrf_top.spef flow/top/flat.tcl flow/top/flat_load.tcl \
+  flow/top/flat_judge.py tests/cases/flat_clock_root_resistance.py
+	rm -rf $(FLAT_FAULTS) && mkdir -p $(FLAT_FAULTS)
+	python3 tests/cases/flat_clock_root_resistance.py 100 $(TOP_FLAT)/vrf_slice.spef $(FLAT_SLICE_SPEF)
+	$(call flat_sessions,flow/top/flat.tcl,$(FLAT_FAULTS))
+	! $(FLAT_JUDGE) --dir $(FLAT_FAULTS) --grades 1300 --runs "func.ss func.ff" > $(FLAT_FAULTS)/late.log
+	grep "^FAIL grade 1300, func at SS: setup worst slack -" $(FLAT_FAULTS)/late.log
+	grep "^FAIL grade 1300, func at FF: hold worst slack -" $(FLAT_FAULTS)/late.log
+	grep -q "^  Startpoint: " $(FLAT_FAULTS)/late.log
+	! $(FLAT_JUDGE) --dir $(FLAT_FAULTS) --grades 1300 --runs "func.ff shift.ff" > $(FLAT_FAULTS)/missing.log
+	grep "^FAIL grade 1300, shift at FF: summary .*: missing" $(FLAT_FAULTS)/missing.log
+	mkdir -p $(FLAT_FAULTS)/unparsed/1300
+	sed 's/^hold_wns_ps /hold_wns /' $(FLAT_FAULTS)/1300/flat.func.ff.summary > $(FLAT_FAULTS)/unparsed/1300/flat.func.ff.summary
+	! $(FLAT_JUDGE) --dir $(FLAT_FAULTS)/unparsed --grades 1300 --runs func.ff > $(FLAT_FAULTS)/unparsed.log
+	grep "^FAIL grade 1300, func at FF: summary .*: line 3 not understood" $(FLAT_FAULTS)/unparsed.log
+	@echo "flat timing faults: 3 of 3 failed with their own message"
 
 # worst path of each class in flat timing, with its clocks and wires
 FLAT_CLASSES := $(TOP_FLAT)/classes

@@ -102,7 +102,7 @@ for grade in $grades; do
   launch "signoff-top-$grade" signoff run "$(config vrf_top "$grade")" --release -j 8
   if [ $first = 1 ]; then
     step floorplan-final make THREADS=2 check-final-layout
-    step flat-timing make THREADS=4 flat-top
+    step flat-timing make THREADS=4 flat-top flat-top-fault
     step views make THREADS=4 views check-views check-views-fault views-compare views-compare-fault views-compare-1200
     step handoff make THREADS=2 check-bump-assignment check-bump-assignment-faults
     step scan-and-reset make THREADS=4 verify

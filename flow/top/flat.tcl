@@ -22,11 +22,21 @@ proc arrival {pin} {
   expr {([get_property $pin arrival_min_rise] + [get_property $pin arrival_max_rise]) / 2.0}
 }
 
+# worst path of each check, in full, for the judgement
+foreach {delay check} {max setup min hold} {
+  set path [lindex [find_timing_paths -path_delay $delay -sort_by_slack] 0]
+  if {$path eq ""} {
+    error "no $check path"
+  }
+  report_checks -path_delay $delay -from [get_property $path startpoint] -to [get_property $path endpoint] \
+    -format full_clock_expanded -fields {slew cap} -digits 1 > $name.$check.worst.rpt
+}
+
 set summary [open $name.summary w]
-puts $summary [format "setup_wns_ps %.1f" [sta::worst_slack -max]]
-puts $summary [format "setup_tns_ps %.1f" [sta::total_negative_slack -max]]
-puts $summary [format "hold_wns_ps %.1f" [sta::worst_slack -min]]
-puts $summary [format "hold_tns_ps %.1f" [sta::total_negative_slack -min]]
+puts $summary [format "setup_wns_ps %.3f" [sta::worst_slack -max]]
+puts $summary [format "setup_tns_ps %.3f" [sta::total_negative_slack -max]]
+puts $summary [format "hold_wns_ps %.3f" [sta::worst_slack -min]]
+puts $summary [format "hold_tns_ps %.3f" [sta::total_negative_slack -min]]
 foreach {label kind} {into_slices -through out_of_slices -through} {
   set pins [expr {$label eq "into_slices" ? $into : $out_of}]
   foreach delay {max min} {
@@ -34,7 +44,7 @@ foreach {label kind} {into_slices -through out_of_slices -through} {
     if {$path eq ""} {
       error "no path $label"
     }
-    puts $summary [format "%s_%s_slack_ps %.1f from %s to %s" $label $delay [get_property $path slack] \
+    puts $summary [format "%s_%s_slack_ps %.3f from %s to %s" $label $delay [get_property $path slack] \
       [get_full_name [get_property $path startpoint]] [get_full_name [get_property $path endpoint]]]
   }
 }

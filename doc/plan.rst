@@ -968,6 +968,8 @@ The bench has a watchdog, at most twelve runs, and less than 40 seconds of simul
 Sign-off is the ``signoff`` command, configured in ``signoff/`` for each level.
 It checks the bench on the RTL and the netlists, coverage and mutants, equivalence, crossings, timing in both modes at both corners, the layout, the power grid and IR drop, DRC and LVS.
 The project's own scripts cover the rest: a scan shift simulation through every chain, a short four-state simulation in which no control output is unknown after reset, every testbench run again in four states on the RTL, flat timing across both levels, the floorplan and scan check (utilization, keep-out, pin sides, slice orientation, chains and synchronizer exclusion, routing layers), the IR-drop scaling script, and the SLVT count.
+Each of them fails on a figure past its limit, flat timing on any negative setup or hold slack in any grade, mode and corner that it times.
+The power targets at the workload stand as goals in each level's sign-off configuration of each grade, and the power breakdown holds the hold buffers' power to release 1.2's figures.
 
 CI runs the sign-off command on the lock, design and bench groups, adds mutants from the first landing whose bench passes and coverage from RTL freeze, runs the early check on every level, runs the flow through global placement with the floorplan and scan check, and proves that placed netlist equal to the RTL.
 ``make signoff`` rebuilds both levels from a clean checkout to GDS and runs the command and the scripts.

@@ -215,6 +215,10 @@ BREAKDOWN_FLAGS := -no_init -no_splash -exit -threads $(BREAKDOWN_THREADS)
 
 .PHONY: power-breakdown power-breakdown-slice power-breakdown-top check-power-breakdown-faults
 
+# the hold buffers' power at the workload, no higher than release 1.2's
+SLICE_HOLD_POWER_LIMIT_MW := 0.084
+TOP_HOLD_POWER_LIMIT_MW := 0.997
+
 # level, sign-off run, extra arguments, flop split
 define breakdown
 	rm -rf $(BREAKDOWN_DIR)/$(1) && mkdir -p $(BREAKDOWN_DIR)/$(1)
@@ -229,13 +233,14 @@ endef
 power-breakdown: power-breakdown-slice power-breakdown-top
 
 power-breakdown-slice:
-	$(call breakdown,vrf_slice,$(SLICE_SIGNOFF),,1)
+	$(call breakdown,vrf_slice,$(SLICE_SIGNOFF),--hold-limit-mw $(SLICE_HOLD_POWER_LIMIT_MW),1)
 
 power-breakdown-top:
-	$(call breakdown,vrf_top,$(TOP_SIGNOFF),--slice-signoff $(SLICE_SIGNOFF),0)
+	$(call breakdown,vrf_top,$(TOP_SIGNOFF),--slice-signoff $(SLICE_SIGNOFF) --hold-limit-mw $(TOP_HOLD_POWER_LIMIT_MW),0)
 
 # worst setup slack at SS of the register file's write paths, from the
-# sign-off run's layout and effective constraints of the func mode
+# sign-off run's layout and effective constraints of the func mode, each
+# at least 0
 WRITE_PATH_DIR := $(POWER_DIR)/write_path
 
 .PHONY: write-path-timing
@@ -247,9 +252,12 @@ write-path-timing:
 	test $$(wc -l < $(WRITE_PATH_DIR)/slack.tsv) -eq 7
 
 # Each fault must fail with its own message. They reuse the dump of the
-# slice made by power-breakdown-slice.
+# slice made by power-breakdown-slice. The write paths are judged on the
+# slice's sign-off with its period cut to 500 ps, and the hold buffers'
+# power against a limit below the measured one.
 BREAKDOWN_FAULTS := $(BREAKDOWN_DIR)/faults
-BREAKDOWN_CHECK = python3 flow/power/breakdown.py --level vrf_slice --dump $(BREAKDOWN_DIR)/vrf_slice
+BREAKDOWN_CHECK = python3 flow/power/breakdown.py --level vrf_slice --dump $(BREAKDOWN_DIR)/vrf_slice \
+  --hold-limit-mw $(SLICE_HOLD_POWER_LIMIT_MW)
 
 # a sign-off folder of links to the real one, with one file replaced
 define breakdown_fault_run
@@ -286,4 +294,15 @@ check-power-breakdown-faults:
 	! env SIGNOFF=$(BREAKDOWN_FAULTS)/no_constraints LIBS="$(SS_LIBS)" $(DRAW) $(BREAKDOWN_FLAGS) \
 	  flow/power/write_path.tcl > $(BREAKDOWN_FAULTS)/no_constraints.log 2>&1
 	grep "^FAIL missing .*effective.sdc" $(BREAKDOWN_FAULTS)/no_constraints.log
-	@echo "breakdown faults: 5 of 5 failed with their own message"
+	$(call breakdown_fault_run,short_period)
+	rm $(BREAKDOWN_FAULTS)/short_period/timing
+	mkdir -p $(BREAKDOWN_FAULTS)/short_period/timing/func/SS
+	sed -E 's/-period [0-9.]+/-period 0.5000/' $(SLICE_SIGNOFF)/timing/func/SS/effective.sdc \
+	  > $(BREAKDOWN_FAULTS)/short_period/timing/func/SS/effective.sdc
+	! env SIGNOFF=$(BREAKDOWN_FAULTS)/short_period LIBS="$(SS_LIBS)" $(DRAW) $(BREAKDOWN_FLAGS) \
+	  flow/power/write_path.tcl > $(BREAKDOWN_FAULTS)/short_period.log 2>&1
+	grep "^FAIL W0 sources to D: setup slack -" $(BREAKDOWN_FAULTS)/short_period.log
+	! $(BREAKDOWN_CHECK) --signoff $(SLICE_SIGNOFF) --hold-limit-mw 0.001 --out $(BREAKDOWN_FAULTS)/hold_limit.tsv \
+	  > $(BREAKDOWN_FAULTS)/hold_limit.log
+	grep "^FAIL hold buffers draw .* mW, limit 0.001 mW" $(BREAKDOWN_FAULTS)/hold_limit.log
+	@echo "breakdown faults: 7 of 7 failed with their own message"

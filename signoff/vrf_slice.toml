@@ -10,3 +10,8 @@ vars = { GRADE = "1200" }
 name = "shift"
 sdc = ["constraints/vrf_slice.shift.sdc"]
 vars = { GRADE = "1200" }
+
+# power at the workload, at most 3.65 mW and no higher than release 1.2's
+[[goal]]
+figure = "power_mw"
+max = 3.050

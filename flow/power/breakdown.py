@@ -434,6 +434,7 @@ def main():
     parser.add_argument("--entry-gates", default=r"^u_regfile\.g_entry\[\d+\]\.")
     parser.add_argument("--out", required=True)
     parser.add_argument("--tolerance-mw", type=float, default=0.005)
+    parser.add_argument("--hold-limit-mw", type=float, required=True, help="the hold buffers' power at most")
     args = parser.parse_args()
 
     netlist = Netlist(args.dump)
@@ -486,9 +487,12 @@ def main():
     write_table(args.out, rows, grouped_mw + blocks_mw, extra)
     with open(args.out) as stream:
         sys.stdout.write(stream.read())
+    hold_mw = sum(rows["hold buffers"][1:])
+    if hold_mw > args.hold_limit_mw:
+        raise Fail(f"hold buffers draw {hold_mw:.3f} mW, limit {args.hold_limit_mw:.3f} mW")
     print(f"PASS {args.level}: {grouped_mw:.3f} mW in {len(rows)} groups"
           + (f", {grouped_mw + blocks_mw:.3f} mW with the blocks" if blocks_mw else "")
-          + f", sign-off {reported_mw:.3f} mW")
+          + f", sign-off {reported_mw:.3f} mW, hold buffers {hold_mw:.3f} mW (limit {args.hold_limit_mw:.3f})")
 
 
 if __name__ == "__main__":

@@ -61,10 +61,17 @@ proc worst {label from to} {
     return
   }
   set path [lindex $paths 0]
-  puts [format "PATH %s\t%.4f ns\t%s\t%s" $label [get_property $path slack] \
+  set slack [get_property $path slack]
+  puts [format "PATH %s\t%.4f ns\t%s\t%s" $label $slack \
     [get_full_name [get_property $path startpoint]] [get_full_name [get_property $path endpoint]]]
   report_checks -path_delay max {*}$range -fields {fanout cap slew} -digits 4
+  if {$slack < 0} {
+    puts [format "FAIL %s: setup slack %.4f ns at SS" $label $slack]
+    incr ::negative
+  }
 }
+
+set negative 0
 
 worst "W0 sources to D" $w0_sources $data_pins
 worst "W1 sources to D" $w1_sources $data_pins
@@ -73,3 +80,7 @@ worst "W1 address and enable to D" $w1_address $data_pins
 worst "all to entry gate enables" {} $enable_pins
 worst "W0 address and enable to entry gate enables" $w0_address $enable_pins
 worst "W1 address and enable to entry gate enables" $w1_address $enable_pins
+
+if {$negative > 0} {
+  exit 1
+}

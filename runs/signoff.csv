@@ -39,6 +39,7 @@ vrf_top,excepted_endpoints,484
 vrf_top,exceptions,9
 vrf_top,hold_slack_ns,0.004702
 vrf_top,max_delays_ns,0.8333
+vrf_top,own_power_mw,12.6986
 vrf_top,period_ns,0.8333
 vrf_top,power_mw,36.5601
 vrf_top,setup_slack_ns,0.064345
@@ -55,6 +56,7 @@ vrf_top_1300,excepted_endpoints,484
 vrf_top_1300,exceptions,9
 vrf_top_1300,hold_slack_ns,0.004702
 vrf_top_1300,max_delays_ns,0.7692
+vrf_top_1300,own_power_mw,13.7583
 vrf_top_1300,period_ns,0.7692
 vrf_top_1300,power_mw,39.6238
 vrf_top_1300,setup_slack_ns,0.025059

@@ -242,7 +242,7 @@ A reading of release 1.2 (R1) and one review of the plan (H1 to H5) raised the f
 Reading of the landed design
 ----------------------------
 
-A reading of the signed-off design, its layouts and its documents raised nine more findings.
+A reading of the signed-off design, its layouts and its documents raised ten more findings.
 None changed the architecture, so the plan needed no new review, and none was met by easing a check or a target.
 
 .. list-table::
@@ -289,3 +289,7 @@ None changed the architecture, so the plan needed no new review, and none was me
      - Continuous integration took 21 to 35 minutes against an aim of 20.
      - Its independent steps run side by side at pinned thread counts.
      - Run record Continuous integration side by side
+   * - L10
+     - ``make signoff`` recorded flat timing without judging it, so release 1.1's layouts at 769.2 ps (-7.1 ps flat) would have passed it. The power at the workload, the hold buffers' power and the write path slacks were recorded the same way.
+     - Flat timing fails on any negative setup or hold slack in any grade, mode and corner that it times, and prints the session and the worst path. The power targets are goals of each sign-off configuration, and the power breakdown fails on hold buffer power above release 1.2's and on a negative write path slack.
+     - ``make flat-top-fault`` and ``make check-power-breakdown-faults`` in ``make signoff``, and its goals check (run record Judged figures in make signoff)

@@ -124,3 +124,10 @@ top-bands,uncommitted,top routed and filled (extracted),5.6,0.0,7.1,0,0,2780.0,2
 2026-12-25-release-1.3,2853298,clean make signoff both grades top release sign-off grade 1200 (SIGNOFF PASS; 31 passed; block 36.560 mW; own cells 12.699 mW),64.3,0.0,4.7,0,0,2825.1,20605,,29.9,
 2026-12-25-release-1.3,2853298,clean make signoff both grades drop at 1.25x all-gates-open (sum VDD 1.757% VSS 1.687%; one grid 1.473% 1.695%; 16 of 16 steps in 96 min),,,,,,,,,,
 2026-12-25-release-1.3,c01502a,continuous integration in a clean clone (13 of 13 pass 14.4 min beside sign-off runs),,,,,,,,,,
+2026-12-26-judged-figures,786d181,flat timing judged in the working tree grade 1300 (8 sessions pass; fault clock root resistance x100 setup -393.9 hold -446.7),21.8,0.0,4.4,,,,,,,
+2026-12-26-judged-figures,871e358,clean make signoff both grades slice release sign-off grade 1300 (SIGNOFF PASS; 29 passed; goal 3.233 mW at most 3.306),50.3,0.0,9.6,0,0,2723.9,14768,,,50.9
+2026-12-26-judged-figures,871e358,clean make signoff both grades slice release sign-off grade 1200 (SIGNOFF PASS; 29 passed; goal 2.983 mW at most 3.050),114.4,0.0,9.6,0,0,2723.9,14768,,,50.9
+2026-12-26-judged-figures,871e358,clean make signoff both grades top release sign-off grade 1300 (SIGNOFF PASS; 31 passed; goals block 39.624 own cells 13.758 mW),25.1,0.0,4.7,0,0,2825.1,20605,,29.9,
+2026-12-26-judged-figures,871e358,clean make signoff both grades top release sign-off grade 1200 (SIGNOFF PASS; 31 passed; goals block 36.560 own cells 12.699 mW),64.3,0.0,4.7,0,0,2825.1,20605,,29.9,
+2026-12-26-judged-figures,871e358,clean make signoff both grades flat timing judged (grade 1300 +21.8/+4.4; grade 1200 +57.0/+4.4; faults 3 of 3; 16 of 16 steps in 108 min),21.8,0.0,4.4,,,,,,,
+2026-12-26-judged-figures,a8c2866,continuous integration in a clean clone (13 of 13 pass 14.0 min beside a sign-off run),,,,,,,,,,

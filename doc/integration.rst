@@ -295,7 +295,7 @@ The scan pins are timed in functional operation at 100 ps outside, and they carr
 ``rst_n`` and ``rst_reg_n`` are active low, may be asserted asynchronously and are synchronized inside the block.
 Each may be asserted alone.
 At power-up ``rst_n`` must be asserted together with ``rst_reg_n``.
-``clk`` must run while ``rst_n`` or ``rst_reg_n`` is low, and ``clk_reg`` while ``rst_reg_n`` is low, at power-up too.
+``clk`` must run while ``rst_n`` or ``rst_reg_n`` is low, and ``clk_reg`` while ``rst_reg_n`` is low, at power-up too; where the register port is unused (section Register port), ``rst_reg_n`` stays low and neither clock need run for it.
 
 .. list-table::
    :header-rows: 1

@@ -401,7 +401,7 @@ The access is performed at one ``clk`` edge after the ``clk_reg`` edge that samp
 A read returns the register's value before that ``clk`` edge, and a write returns 0 on ``reg_rdata``.
 ``reg_rdata`` holds its value until the next acknowledge, and is 0 after a register port reset.
 
-``clk`` may stop between any two edges outside a reset.
+``clk`` may stop between any two edges outside a reset, which on the ``clk`` side lasts until Ek+4 for ``rst_n`` and until Cj+2 for ``rst_reg_n`` (sections Core reset and Register port reset).
 The block then holds its state, and a register transfer waits.
 Once ``clk`` runs again, the access, or the clearing of the acknowledge after ``reg_req`` falls, takes place within three ``clk`` edges, and ``reg_ack`` rises or falls at the third or fourth ``clk_reg`` edge after it.
 
@@ -537,7 +537,7 @@ Resets
 Each reset pin enters a two-flop synchronizer in the clock domain that it resets, and its assertion passes the two flops as its release does.
 A synchronizer output therefore changes only at a rising edge of its own clock, and every flop behind it enters and leaves reset at the same edge.
 Those flops take the reset synchronously, and the synchronizer flops have no reset of their own.
-``clk`` must run while ``rst_n`` or ``rst_reg_n`` is low, and ``clk_reg`` while ``rst_reg_n`` is low, at power-up too.
+``clk`` must run while ``rst_n`` or ``rst_reg_n`` is low, and ``clk_reg`` while ``rst_reg_n`` is low, at power-up too; where the register port is unused (integration notes, section Register port), ``rst_reg_n`` stays low and neither clock need run for it.
 
 Core reset
 ~~~~~~~~~~
